@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# each step runs to the end; the summary line counts steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL (last lines of $log_dir/$name.log)"
+    tail -n 30 "$log_dir/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# a verdict of OPEN or PARTIAL exits 0, FAIL and ERROR do not
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@"
+}
+
+signoff_step bank_function signoff/icache_bank.toml --only lock,design,bench --out build/ci/signoff_bank_function
+signoff_step top_function signoff/icache.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+step bank_place make place_bank THREADS="${THREADS:-8}"
+step floorplan_targets make check_floorplan
+signoff_step bank_early signoff/icache_bank.toml --early build/icache_bank/3_place.odb --out build/ci/signoff_bank_early
+signoff_step top_early signoff/icache.toml --early build/icache/1_synth.v --out build/ci/signoff_top_early
+
+[ -z "$failures" ] || echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
