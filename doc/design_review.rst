@@ -1,0 +1,212 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work
+began, and a second round of review found five more faults. Every row below is
+a fault shown with a concrete failing case. Each was fixed in the plan or in
+the specification, and the last column names the bench run (``+test=NAME`` of
+the top-level testbench), the protocol models (``make model``) or the layout
+run that covers it.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's Verilog models of ``fakeram_256x128`` and ``fakeram_32x46``
+       OR each write into the stored word. The tag walk leaves X in the tags,
+       and a refill of a used way keeps the old valid bit and mixes old and
+       new tag and data, so evicted lines still hit and new lines return
+       corrupted code.
+     - high
+     - Own replace-on-write models of all three macros, used in every
+       simulation and named as the macros' models for sign-off.
+     - ``+test=collisions`` (evictions and refills of used ways in every
+       bank), the four-state reset simulation in ``make signoff``
+   * - 2
+     - Fetches of one missing line reach bank 0 in consecutive cycles. The
+       second one's tracker lookup runs before the first has allocated, so
+       both allocate, two L2 requests leave, and the line becomes valid in
+       two ways. A later hit then selects two ways and returns a third way's
+       line.
+     - high
+     - The tracker lookup also compares the lines of the lookups one and two
+       stages ahead and joins their entry.
+     - ``+test=collisions`` (four clients on one missing line in one cycle
+       and in consecutive cycles), ``make model``
+   * - 3
+     - An AHB write retargets patch entry 3 from line X to line Y. From that
+       edge on, fetches of Y receive X's patched code and fetches of X lose
+       their patch, before any commit or drain.
+     - high
+     - Two copies of each entry's match fields, one with each line slot. AHB
+       writes reach only the inactive copy, and a commit swaps copy and slot
+       together after the drain.
+     - ``+test=commands`` (retargeting an entry under traffic)
+   * - 4
+     - A client at zero credits holds two return-queue entries and two
+       lookups are in flight. A completing fill either writes a fifth entry
+       into the 4-entry queue, or waits behind streaming hits while holding
+       its tracker entry and fill line, so an invalidation drain never ends.
+     - medium
+     - A waiter's answer takes the issue slot ahead of the queue head and
+       counts in the return-queue reservation.
+     - ``+test=random`` (one client starved of credits while others stream
+       hits to its bank), ``make model``
+   * - 5
+     - The fill has no ready. Four lines for bank 0 returned back to back
+       fill its two-line buffer while the first is still being written, and
+       the third line's first beat cannot be refused.
+     - medium
+     - A bank sends a miss request only while a fill-buffer line is free and
+       reserves it when the request leaves. Every beat is taken.
+     - ``+test=collisions`` (back-to-back fills to one bank), ``make model``
+   * - 6
+     - A miss is outstanding and beat 0 of another line has arrived when
+       ``rst_n`` is asserted. After reset the beat count is clear, so the
+       held beat 1 is taken as a new beat 0, or a reused identifier is
+       answered with the old line's data.
+     - high
+     - A cache-domain reset also resets the L2 port, which drops outstanding
+       misses. A beat with no outstanding miss is dropped and counted. The
+       fill port and client ready open only after every bank's tag walk.
+     - ``+test=resets`` (resets in mid-fill and mid-traffic, first access
+       after reset)
+   * - 7
+     - Entry e0 for line X has four waiters. A fifth fetch of X is replayed
+       in the cycle in which e0 retires, then waits for a tracker change that
+       never comes. The bank's credits run out and every client stalls.
+     - high
+     - The replay condition is evaluated on the tracker's current state in
+       every cycle.
+     - ``+test=collisions`` (five or more waves on one line, timed to replay
+       as the entry retires), ``make model``
+   * - 8
+     - A client grants its credits in the first cycle after ``rst_n`` rises,
+       while the cache's counters are still held by the reset synchronizer.
+       The grants are lost, and the client's returns are slowed for good or
+       stop.
+     - high
+     - A client grants its initial credits only after it first sees its
+       request ready high, and its fetch interface is reset with ``rst_n``.
+     - ``+test=resets`` and ``+test=reset_sweep`` (credits at the first legal
+       cycle after each reset, alone and together)
+   * - 9
+     - Way 1 holds line R clean and way 2 has a tag parity error. A fetch of R
+       becomes a miss, the fill writes R into way 2, and R is valid twice.
+     - medium
+     - A tag parity error forces a miss only when no clean valid way matches.
+       The errored way is written invalid at the next free tag cycle.
+     - ``+test=parity`` (injected tag error in one way while another way
+       holds the fetched line)
+   * - 10
+     - With the fill router in the spine, about 1,400 wires cross bank 2 on
+       M6, against 1,312 tracks left after the global-route adjustment.
+     - high
+     - The fill router and L2 arbiter move to the east end with one fill bus
+       tapped by every bank. Banks are 14 um shorter than the core, leaving
+       a 7 um band along each long edge. The specification keeps a track
+       budget for each crossing under 75%.
+     - The top's global route without overflow and its congestion map, in
+       ``make signoff``
+   * - 11
+     - Port registers on both sides of each partition crossing push the
+       return to E9 and the client's sample to E10.
+     - high
+     - Each crossing is registered once, on the bank side, and the top's side
+       is held to the bank's port budgets.
+     - ``+test=workload`` (``FIGURE hit_latency_cycles``, at most 8)
+   * - 12
+     - With a registered pop, each return-queue slot's loop takes five
+       cycles, so a queue of 4 sustains 0.8 fetch per cycle (108.8 GB/s).
+     - high
+     - The pop from the top's grant register feeds the bank's issue rule in
+       the same cycle, under its own port budget.
+     - ``+test=workload`` (``FIGURE hit_bytes_per_cycle``, 136 GB/s), and a
+       recorded run at ``RQ_DEPTH`` = 2
+   * - 13
+     - The 260 ps bank latency is mostly buffer delay, which falls to about
+       0.55 of its SS value at FF while the wire RC does not. One declared
+       latency would time the bank against a clock about 90 ps later than it
+       receives at FF, which hides hold misses.
+     - medium
+     - The bank latency is declared for each corner, SS and FF, and the
+       clock table reports both.
+     - The clock table at SS and FF for all four instances, in
+       ``make signoff``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Credit deadlock. With the credit check at the return crossbar, client
+       0 holds one credit and fetches A from bank 1, then B from bank 0. B
+       returns first and takes the credit. The core frees that slot only
+       after consuming A, and A waits at the head of bank 1's return queue
+       for a credit, which also blocks every other client's returns from bank
+       1.
+     - high
+     - A fetch leaves ingress only with a credit and takes it then, so every
+       issued fetch owns a slot and the return crossbar needs no credit
+       check. Client ready does not depend on credits.
+     - ``+test=random`` (credit starvation of one client while the others
+       stream), ``+test=workload``
+   * - S2
+     - Software writes a patch commit for entry 3 and, while the commit
+       drains behind a miss, starts writing PATCH_LINE_LO for its next patch.
+       The commit then activates the new line address with the old wave
+       fields and slot data. An overlay update can likewise write a block
+       from a half-rewritten staging register.
+     - high
+     - While a command is pending or running, writes to the overlay, patch
+       and staging registers get an ERROR response and change nothing. The
+       command captures its own operands when it is taken.
+     - ``+test=commands``
+   * - S3
+     - Return order and identity. Client 0 fetches A, a miss, then B, a hit
+       in another bank, with the same wave. B returns first, and a return
+       that carries only data and wave is stored in A's slot.
+     - high
+     - Return order is free, and every return carries bits 47:5 of its
+       fetch address with the wave ID, by which the client matches it.
+     - Every bench run, which matches each return by address and wave and
+       checks it against the reference model
+   * - S4
+     - Port delays without a clock reference. The client and L2 budgets are
+       applied against the ideal clock at the port, while the strip's
+       registers are clocked about 410 ps later at SS. Setup then gains about
+       410 ps that the neighbours cannot give, and hold loses as much.
+     - high
+     - The external clock arrival for the client and L2 ports is declared for
+       each corner and used as the I/O clock latency in the SDC
+       (``at_mean_arrival``, the mean clock arrival at the registers). The
+       integration notes require the cores and the L2 to clock their port
+       registers with the same arrival.
+     - Port budgets and port-register skew in the sign-off timing at SS and
+       FF, in ``make signoff``
+   * - S5
+     - The top's IR-drop check sees only the top's own cells and its three
+       SRAMs (21 mW). Each bank draws its 20 mW of SRAMs and its logic
+       through the top's M8 and M9 mesh and via stacks, so the top's 2% share
+       is judged on a fraction of its real current.
+     - high
+     - The top's IR-drop analysis adds each bank's load (20 mW of SRAMs plus
+       its measured cell and clock power) at the bank's supply connections.
+     - The top's static IR drop with the bank loads, in ``make signoff``
