@@ -12,7 +12,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/icache_ref.sv",
+  "model": "tb/icache_ref_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram_32x46", "fakeram7_64x256", "icache_bank"],
   "platform": "asap7",
   "flow": {"config": "flow/icache/setup.tcl", "sdc": ["constraints/icache.func.sdc"]},

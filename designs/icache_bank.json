@@ -12,7 +12,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/icache_ref.sv",
+  "model": "tb/icache_ref_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram_32x46"],
   "platform": "asap7",
   "flow": {"config": "flow/icache_bank/setup.tcl", "sdc": ["constraints/icache_bank.func.sdc"]},
