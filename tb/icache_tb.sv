@@ -1,0 +1,1616 @@
+module icache_tb;
+
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  import icache_ref_pkg::*;
+
+  localparam realtime HCLK_PERIOD = 2.5ns;
+  localparam realtime SKEW = 10ps;
+  localparam int CACHE_RESET_CYCLES = 16;
+  localparam int FABRIC_RESET_CYCLES = 4;
+
+  localparam int TAG_WORK = 35'h0_0100;
+  localparam int TAG_POOL = 35'h0_0200;
+  localparam int TAG_COLD = 35'h0_1000;
+  localparam int TAG_EDGE = 35'h0_3000;
+  localparam int TAG_PARITY = 35'h0_4000;
+  localparam logic [47:0] OVERLAY_BASE = 48'h0000_7000_0000;
+  localparam logic [47:0] OVERLAY_BASE_OTHER = 48'h0001_2345_6000;
+
+  realtime period = 0.941ns;
+  realtime clk_high = 0.470ns;
+  realtime clk_low = 0.471ns;
+  realtime hclk_phase = 0.3ns;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  bit configured = 0;
+  bit trace = 0;
+  bit background_running = 0;
+  bit background_done = 1;
+  bit feeder_running = 0;
+  bit feeder_done = 1;
+
+  logic clk = 0;
+  logic rst_n = 1;
+  logic ahb_hclk = 0;
+  logic ahb_hresetn = 1;
+
+  logic        cl_req_valid [CLIENTS];
+  logic        cl_req_ready [CLIENTS];
+  logic [47:0] cl_req_addr [CLIENTS];
+  logic [15:0] cl_req_wave [CLIENTS];
+  logic        cl_ret_valid [CLIENTS];
+  logic [255:0] cl_ret_data [CLIENTS];
+  logic [15:0] cl_ret_wave [CLIENTS];
+  logic [42:0] cl_ret_addr [CLIENTS];
+  logic        cl_ret_credit [CLIENTS];
+
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic [41:0]  l2_req_addr;
+  logic [3:0]   l2_req_id;
+  logic [1:0]   l2_req_client;
+  logic [15:0]  l2_req_wave;
+  logic         l2_fill_valid;
+  logic [3:0]   l2_fill_id;
+  logic         l2_fill_last;
+  logic [255:0] l2_fill_data;
+
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic [20:0] scan_out;
+
+  icache dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ahb_hclk         (ahb_hclk),
+    .ahb_hresetn      (ahb_hresetn),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (21'h0),
+    .scan_out         (scan_out),
+    .cl0_req_valid    (cl_req_valid[0]),
+    .cl0_req_ready    (cl_req_ready[0]),
+    .cl0_req_addr     (cl_req_addr[0]),
+    .cl0_req_wave     (cl_req_wave[0]),
+    .cl0_ret_valid    (cl_ret_valid[0]),
+    .cl0_ret_data     (cl_ret_data[0]),
+    .cl0_ret_wave     (cl_ret_wave[0]),
+    .cl0_ret_addr     (cl_ret_addr[0]),
+    .cl0_ret_credit   (cl_ret_credit[0]),
+    .cl1_req_valid    (cl_req_valid[1]),
+    .cl1_req_ready    (cl_req_ready[1]),
+    .cl1_req_addr     (cl_req_addr[1]),
+    .cl1_req_wave     (cl_req_wave[1]),
+    .cl1_ret_valid    (cl_ret_valid[1]),
+    .cl1_ret_data     (cl_ret_data[1]),
+    .cl1_ret_wave     (cl_ret_wave[1]),
+    .cl1_ret_addr     (cl_ret_addr[1]),
+    .cl1_ret_credit   (cl_ret_credit[1]),
+    .cl2_req_valid    (cl_req_valid[2]),
+    .cl2_req_ready    (cl_req_ready[2]),
+    .cl2_req_addr     (cl_req_addr[2]),
+    .cl2_req_wave     (cl_req_wave[2]),
+    .cl2_ret_valid    (cl_ret_valid[2]),
+    .cl2_ret_data     (cl_ret_data[2]),
+    .cl2_ret_wave     (cl_ret_wave[2]),
+    .cl2_ret_addr     (cl_ret_addr[2]),
+    .cl2_ret_credit   (cl_ret_credit[2]),
+    .cl3_req_valid    (cl_req_valid[3]),
+    .cl3_req_ready    (cl_req_ready[3]),
+    .cl3_req_addr     (cl_req_addr[3]),
+    .cl3_req_wave     (cl_req_wave[3]),
+    .cl3_ret_valid    (cl_ret_valid[3]),
+    .cl3_ret_data     (cl_ret_data[3]),
+    .cl3_ret_wave     (cl_ret_wave[3]),
+    .cl3_ret_addr     (cl_ret_addr[3]),
+    .cl3_ret_credit   (cl_ret_credit[3]),
+    .l2_req_valid     (l2_req_valid),
+    .l2_req_ready     (l2_req_ready),
+    .l2_req_addr      (l2_req_addr),
+    .l2_req_id        (l2_req_id),
+    .l2_req_client    (l2_req_client),
+    .l2_req_wave      (l2_req_wave),
+    .l2_fill_valid    (l2_fill_valid),
+    .l2_fill_id       (l2_fill_id),
+    .l2_fill_last     (l2_fill_last),
+    .l2_fill_data     (l2_fill_data),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .ahb_hrdata       (ahb_hrdata)
+  );
+
+  for (genvar client = 0; client < CLIENTS; client++) begin : g_client
+    icache_client #(
+      .CLIENT (client)
+    ) u_client (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .req_valid  (cl_req_valid[client]),
+      .req_ready  (cl_req_ready[client]),
+      .req_addr   (cl_req_addr[client]),
+      .req_wave   (cl_req_wave[client]),
+      .ret_valid  (cl_ret_valid[client]),
+      .ret_data   (cl_ret_data[client]),
+      .ret_wave   (cl_ret_wave[client]),
+      .ret_addr   (cl_ret_addr[client]),
+      .ret_credit (cl_ret_credit[client])
+    );
+  end
+
+  icache_l2 u_l2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (l2_req_valid),
+    .req_ready  (l2_req_ready),
+    .req_addr   (l2_req_addr),
+    .req_id     (l2_req_id),
+    .req_client (l2_req_client),
+    .req_wave   (l2_req_wave),
+    .fill_valid (l2_fill_valid),
+    .fill_id    (l2_fill_id),
+    .fill_last  (l2_fill_last),
+    .fill_data  (l2_fill_data)
+  );
+
+  icache_ahb_master u_ahb (
+    .hclk      (ahb_hclk),
+    .hresetn   (ahb_hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  // clocks
+
+  // hclk edges fall on half picoseconds and clk edges on whole ones, so the two never share a time step.
+  // The simulator was seen to lose a clk edge that coincided with an hclk edge.
+  initial begin
+    longint now_tenths;
+    longint clk_next;
+    longint hclk_next;
+    longint clk_high_tenths;
+    longint clk_low_tenths;
+    longint step;
+    wait (configured);
+    clk_high_tenths = 10 * longint'(clk_high / 1ps);
+    clk_low_tenths = 10 * longint'(clk_low / 1ps);
+    now_tenths = 0;
+    clk_next = clk_low_tenths;
+    hclk_next = 10 * longint'(hclk_phase / 1ps) + 5;
+    forever begin
+      step = (clk_next < hclk_next ? clk_next : hclk_next) - now_tenths;
+      #(step * 0.1ps);
+      now_tenths += step;
+      if (now_tenths == clk_next) begin
+        clk = !clk;
+        clk_next += clk ? clk_high_tenths : clk_low_tenths;
+      end
+      if (now_tenths == hclk_next) begin
+        ahb_hclk = !ahb_hclk;
+        hclk_next += 10 * longint'(HCLK_PERIOD / 1ps) / 2;
+      end
+    end
+  end
+
+  // a lost edge would make every sampled output stale
+  longint clk_rises = 0;
+  longint clk_falls = 0;
+  longint hclk_rises = 0;
+  longint hclk_falls = 0;
+
+  always @(posedge clk) clk_rises++;
+  always @(negedge clk) clk_falls++;
+  always @(posedge ahb_hclk) hclk_rises++;
+  always @(negedge ahb_hclk) hclk_falls++;
+
+  always @(posedge clk) begin
+    #(SKEW);
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // resets
+
+  // a whole number of picoseconds, never on an hclk edge
+  function automatic realtime cycle_fraction(int unsigned percent);
+    return real'(longint'(period / 1ps) * percent / 100) * 1ps;
+  endfunction
+
+  // both resets are held for exactly their minimum length
+
+  task automatic cache_reset();
+    if (trace) begin
+      $display("%0.3f ns cache reset at cycle %0d", $realtime / 1ns, cycle);
+    end
+    rst_n = 0;
+    model.cache_reset();
+    #(CACHE_RESET_CYCLES * period);
+    rst_n = 1;
+  endtask
+
+  task automatic fabric_reset();
+    if (trace) begin
+      $display("%0.3f ns fabric reset at cycle %0d", $realtime / 1ns, cycle);
+    end
+    ahb_hresetn = 0;
+    #(FABRIC_RESET_CYCLES * HCLK_PERIOD);
+    ahb_hresetn = 1;
+  endtask
+
+  // the access is taken at the first hclk edge after rst_n rises, and another one at the fifth
+  task automatic cache_reset_with_access();
+    logic [31:0] data;
+    int resp;
+    rst_n = 0;
+    model.cache_reset();
+    #(CACHE_RESET_CYCLES * period);
+    @(posedge ahb_hclk);
+    #(SKEW);
+    fork
+      u_ahb.transfer(0, REG_ID, 32'h0, 3'b010, data, resp, 0);
+      begin
+        #(HCLK_PERIOD / 2);
+        rst_n = 1;
+      end
+    join
+    if (resp != RESP_ERROR) begin
+      model.fail($sformatf("access at the first edge after the cache reset answered %0d", resp));
+    end
+    reg_read(REG_ID, data);
+    if (data != ID_VALUE) begin
+      model.fail($sformatf("ID read at the fifth edge after the cache reset gives %h", data));
+    end
+  endtask
+
+  // every client has seen ready after the reset; the clients check the 48-cycle bound
+  task automatic wait_ready();
+    bit all_ready;
+    do begin
+      @(posedge clk);
+      #(SKEW);
+      all_ready = 1;
+      for (int client = 0; client < CLIENTS; client++) begin
+        if (!model.client_ready_seen[client]) begin
+          all_ready = 0;
+        end
+      end
+    end while (!all_ready);
+  endtask
+
+  // both resets fall before the first clock edge, so the synchronizers see an edge to act on
+  task automatic power_up();
+    #(1ps);
+    rst_n = 0;
+    ahb_hresetn = 0;
+    repeat (CACHE_RESET_CYCLES) @(posedge clk);
+    #(cycle_fraction(50));
+    rst_n = 1;
+    ahb_hresetn = 1;
+    wait_ready();
+    check_identity();
+  endtask
+
+  // ahb access
+
+  task automatic ahb_access(bit write, logic [11:0] addr, logic [31:0] wdata, int expected, output logic [31:0] rdata,
+                            output int resp, input logic [2:0] size = 3'b010);
+    u_ahb.transfer(write, addr, wdata, size, rdata, resp);
+    if (expected != RESP_ANY && resp != expected) begin
+      model.fail($sformatf("ahb %s of %h answered %0d, expected %0d", write ? "write" : "read", addr, resp, expected));
+    end
+    if (write && resp == RESP_OKAY && addr != REG_CMD && addr != REG_ERR_INJECT) begin
+      model.register_written(addr, wdata);
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, int expected = RESP_OKAY);
+    logic [31:0] rdata;
+    int resp;
+    ahb_access(1, addr, data, expected, rdata, resp);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input int expected = RESP_OKAY);
+    int resp;
+    ahb_access(0, addr, 32'h0, expected, data, resp);
+  endtask
+
+  // reads back a register against what software last wrote to it
+  task automatic reg_check(logic [11:0] addr);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] mask;
+    reg_read(addr, data);
+    model.expected_read(addr, value, mask);
+    if (((data ^ value) & mask) != 0) begin
+      model.fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, value, mask));
+    end
+  endtask
+
+  task automatic check_identity();
+    logic [31:0] data;
+    reg_read(REG_ID, data);
+    if (data != ID_VALUE) begin
+      model.fail($sformatf("ID reads %h", data));
+    end
+    reg_read(REG_STATUS, data);
+    if (!data[1]) begin
+      model.fail("STATUS init done is low after request ready rose");
+    end
+  endtask
+
+  task automatic command(int op, int entry = 0, int block = 0, int expected = RESP_OKAY);
+    logic [31:0] data;
+    logic [31:0] rdata;
+    int resp;
+    data = '0;
+    data[2:0] = 3'(op);
+    data[11:8] = 4'(entry);
+    data[22:16] = 7'(block);
+    if (expected == RESP_OKAY) begin
+      model.command_begin(op, entry, block);
+    end
+    u_ahb.transfer(1, REG_CMD, data, 3'b010, rdata, resp);
+    model.command_end(resp == RESP_OKAY);
+    if (resp != expected) begin
+      model.fail($sformatf("command %0d answered %0d, expected %0d", op, resp, expected));
+    end
+  endtask
+
+  task automatic wait_command_done(int limit = 4000);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls > limit / 8) begin
+        model.fail("command still busy");
+        finish_test();
+      end
+    end while (status[0]);
+  endtask
+
+  task automatic write_stage(logic [255:0] value);
+    for (int word = 0; word < 8; word++) begin
+      reg_write(REG_STAGE0 + 12'(4 * word), value[32*word +: 32]);
+    end
+    model.stage_known = 1;
+  endtask
+
+  task automatic overlay_block_write(int block, logic [255:0] value);
+    write_stage(value);
+    command(OP_OVERLAY_UPDATE, 0, block);
+    wait_command_done();
+  endtask
+
+  task automatic overlay_control(logic [47:0] base, bit enable);
+    reg_write(REG_OVL_BASE_LO, {base[31:12], 12'h0});
+    reg_write(REG_OVL_BASE_HI, {16'h0, base[47:32]});
+    reg_write(REG_OVL_CTRL, {31'h0, enable});
+    command(OP_OVERLAY_CONTROL);
+    wait_command_done();
+  endtask
+
+  task automatic patch_program(int entry, logic [47:0] addr, int client, logic [15:0] wave, logic [15:0] mask,
+                               logic [255:0] low, logic [255:0] high, bit commit = 1);
+    logic [31:0] noise;
+    noise = 32'(model.random.next());
+    reg_write(REG_PATCH_SEL, {noise[31:4], 4'(entry)});
+    reg_write(REG_PATCH_LINE_LO, {addr[31:6], noise[5:0]});
+    reg_write(REG_PATCH_LINE_HI, {noise[31:16], addr[47:32]});
+    reg_write(REG_PATCH_MATCH, {1'b1, noise[12:0], 2'(client), wave});
+    reg_write(REG_PATCH_MASK, {noise[15:0], mask});
+    write_stage(low);
+    reg_write(REG_PATCH_DATA, 32'h0);
+    write_stage(high);
+    reg_write(REG_PATCH_DATA, 32'h1);
+    reg_check(REG_PATCH_LINE_LO);
+    reg_check(REG_PATCH_LINE_HI);
+    reg_check(REG_PATCH_MATCH);
+    reg_check(REG_PATCH_MASK);
+    if (commit) begin
+      command(OP_PATCH_COMMIT, entry);
+      wait_command_done();
+    end
+  endtask
+
+  task automatic invalidate_line(logic [47:0] addr, bit rewrite);
+    if (rewrite) begin
+      model.rewrite_line(addr[47:6]);
+    end
+    reg_write(REG_CMD_ADDR_LO, {addr[31:6], 6'h0});
+    reg_write(REG_CMD_ADDR_HI, {16'h0, addr[47:32]});
+    command(OP_INVALIDATE_LINE);
+    wait_command_done();
+  endtask
+
+  // traffic
+
+  function automatic logic [15:0] random_wave();
+    return 16'(model.random.next());
+  endfunction
+
+  // bits 4:0 of a fetch address have no effect, so they are always noise
+  function automatic logic [47:0] with_noise(logic [47:0] addr);
+    return {addr[47:5], 5'(model.random.next())};
+  endfunction
+
+  // fails when nothing returns for longer than the slowest l2 answer
+  task automatic wait_drain(int stall_limit = 3000);
+    int quiet;
+    longint progress;
+    longint last_progress;
+    quiet = 0;
+    last_progress = -1;
+    while (model.outstanding_total() > 0 || model.l2_outstanding > 0) begin
+      @(posedge clk);
+      progress = 0;
+      for (int client = 0; client < CLIENTS; client++) begin
+        progress += model.returned[client] + model.accepted[client];
+      end
+      quiet = progress == last_progress ? quiet + 1 : 0;
+      last_progress = progress;
+      if (quiet > stall_limit) begin
+        model.fail($sformatf("no fetch accepted or returned for %0d cycles", stall_limit));
+        model.report_outstanding();
+        finish_test();
+      end
+    end
+    repeat (16) @(posedge clk);
+  endtask
+
+  task automatic fetch_one(int client, logic [47:0] addr, logic [15:0] wave, bit measured = 0);
+    void'(model.push_fetch(client, with_noise(addr), wave, measured));
+    wait_drain(2000);
+  endtask
+
+  task automatic hold_all(bit hold);
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_hold[client] = hold;
+    end
+  endtask
+
+  task automatic set_clients(int gap_percent, int consume_min, int consume_max);
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_gap_percent[client] = gap_percent;
+      model.consume_min[client] = consume_min;
+      model.consume_max[client] = consume_max;
+    end
+  endtask
+
+  task automatic set_l2(int latency_min, int latency_max, int ready_percent, int beat_gap_max, bit shuffle);
+    model.l2_latency_min = latency_min;
+    model.l2_latency_max = latency_max;
+    model.l2_ready_percent = ready_percent;
+    model.l2_beat_gap_min = 0;
+    model.l2_beat_gap_max = beat_gap_max;
+    model.l2_shuffle = shuffle;
+  endtask
+
+  task automatic expect_requests(logic [47:0] addr, int expected, string label);
+    if (model.requests_of(addr[47:6]) != expected) begin
+      model.fail($sformatf("%s: line %h made %0d l2 requests, expected %0d", label, addr[47:6],
+                           model.requests_of(addr[47:6]), expected));
+    end
+  endtask
+
+  // overlay blocks and patch entries the random traffic may use
+  int overlay_blocks [$];
+  logic [47:0] patch_addr [$];
+  int patch_client [$];
+  logic [15:0] patch_wave [$];
+  logic [15:0] patch_mask [$];
+  logic [47:0] overlay_base_active = OVERLAY_BASE;
+  int pool_tags = 6;
+  int pool_bank = -1;
+
+  function automatic logic [47:0] random_address(int client, output logic [15:0] wave);
+    int choice;
+    int entry;
+    logic [47:0] addr;
+    choice = int'(model.random.below(100));
+    wave = random_wave();
+    if (choice < 55) begin
+      addr = block_address(TAG_POOL + model.random.below(pool_tags), model.random.below(4) * 9,
+                           pool_bank >= 0 ? pool_bank : model.random.below(BANKS), model.random.below(2));
+    end else if (choice < 75) begin
+      addr = block_address(TAG_COLD + model.random.below(4096), model.random.below(32), model.random.below(BANKS),
+                           model.random.below(2));
+    end else if (choice < 88 && overlay_blocks.size() > 0) begin
+      addr = overlay_base_active + 48'(32 * overlay_blocks[model.random.below(overlay_blocks.size())]);
+    end else if (patch_addr.size() > 0) begin
+      entry = int'(model.random.below(patch_addr.size()));
+      addr = patch_addr[entry] + 48'(32 * model.random.below(2));
+      if (patch_client[entry] == client && model.random.chance(70)) begin
+        wave = patch_wave[entry] ^ (random_wave() & ~patch_mask[entry]);
+      end
+    end else begin
+      addr = block_address(TAG_POOL, 0, 0, 0);
+    end
+    return with_noise(addr);
+  endfunction
+
+  task automatic push_random(int client, int count);
+    logic [47:0] addr;
+    logic [15:0] wave;
+    for (int index = 0; index < count; index++) begin
+      addr = random_address(client, wave);
+      void'(model.push_fetch(client, addr, wave));
+    end
+  endtask
+
+  task automatic setup_overlay_and_patches(int blocks = 8);
+    logic [47:0] addr;
+    int all_blocks [8] = '{0, 1, 2, 17, 64, 65, 100, 127};
+    overlay_blocks.delete();
+    for (int index = 0; index < blocks; index++) begin
+      overlay_blocks.push_back(all_blocks[index]);
+    end
+    reg_write(REG_OVL_BASE_LO, {OVERLAY_BASE[31:12], 12'h0});
+    reg_write(REG_OVL_BASE_HI, {16'h0, OVERLAY_BASE[47:32]});
+    reg_write(REG_OVL_CTRL, 32'h1);
+    foreach (overlay_blocks[index]) begin
+      overlay_block_write(overlay_blocks[index], model.random.block());
+    end
+    overlay_base_active = OVERLAY_BASE;
+
+    patch_addr.delete();
+    patch_client.delete();
+    patch_wave.delete();
+    patch_mask.delete();
+    addr = block_address(TAG_POOL + 1, 9, 1, 0);
+    patch_addr.push_back(addr);
+    patch_client.push_back(0);
+    patch_wave.push_back(16'h0A00);
+    patch_mask.push_back(16'hFF00);
+    patch_program(1, addr, 0, 16'h0A00, 16'hFF00, model.random.block(), model.random.block());
+    addr = block_address(TAG_COLD + 7, 3, 2, 0);
+    patch_addr.push_back(addr);
+    patch_client.push_back(2);
+    patch_wave.push_back(16'h5555);
+    patch_mask.push_back(16'hFFFF);
+    patch_program(4, addr, 2, 16'h5555, 16'hFFFF, model.random.block(), model.random.block());
+    addr = OVERLAY_BASE + 48'h40;
+    patch_addr.push_back(addr);
+    patch_client.push_back(3);
+    patch_wave.push_back(16'h0000);
+    patch_mask.push_back(16'h0000);
+    patch_program(11, addr, 3, 16'h0, 16'h0, model.random.block(), model.random.block());
+  endtask
+
+  task automatic finish_test();
+    model.report_outstanding();
+    if (clk_rises - clk_falls > 1 || clk_falls > clk_rises || hclk_rises - hclk_falls > 1 || hclk_falls > hclk_rises) begin
+      model.fail($sformatf("clock edges lost: clk %0d rising %0d falling, hclk %0d rising %0d falling", clk_rises,
+                           clk_falls, hclk_rises, hclk_falls));
+    end
+    if (model.measured_count > 0 && model.measured_latency_max > 8) begin
+      model.fail($sformatf("an uncontended hit took %0d cycles", model.measured_latency_max));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", model.errors);
+    end
+    $finish;
+  endtask
+
+  // workload: sustained bank-disjoint hits
+
+  task automatic test_workload();
+    longint requests_before;
+    longint window_cycles;
+    real bytes_per_cycle;
+    realtime window_start_time;
+    realtime window_end_time;
+    int streamed;
+
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_slots[client] = CREDIT_MAX;
+    end
+    set_l2(4, 12, 100, 0, 0);
+    power_up();
+
+    // warm-up misses
+    for (int client = 0; client < CLIENTS; client++) begin
+      for (int set = 0; set < 16; set++) begin
+        for (int half = 0; half < 2; half++) begin
+          void'(model.push_fetch(client, with_noise(block_address(TAG_WORK + client, set, client, half)),
+                                 16'(client * 256 + set)));
+        end
+      end
+    end
+    wait_drain();
+
+    // hits one at a time, no contention
+    requests_before = model.l2_requests_total;
+    for (int client = 0; client < CLIENTS; client++) begin
+      for (int index = 0; index < 8; index++) begin
+        int bank;
+        bank = (client + index) % BANKS;
+        fetch_one(client, block_address(TAG_WORK + bank, 2 * index + 1, bank, index % 2), random_wave(), 1);
+      end
+    end
+    if (model.l2_requests_total != requests_before) begin
+      model.fail("resident lines made l2 requests");
+    end
+
+    // each client streams from its own bank
+    window_cycles = 2000;
+    streamed = int'(window_cycles) + 600;
+    model.window_start = cycle + 300;
+    model.window_end = model.window_start + window_cycles;
+    model.window_returns = 0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      for (int index = 0; index < streamed; index++) begin
+        void'(model.push_fetch(client, with_noise(block_address(TAG_WORK + client, (index / 2) % 16, client, index % 2)),
+                               16'(index)));
+      end
+    end
+    requests_before = model.l2_requests_total;
+    while (cycle < model.window_start) begin
+      @(posedge clk);
+    end
+    window_start_time = $realtime;
+    while (cycle < model.window_end) begin
+      @(posedge clk);
+    end
+    window_end_time = $realtime;
+    for (int client = 0; client < CLIENTS; client++) begin
+      if (model.todo[client].size() == 0) begin
+        model.fail($sformatf("client %0d ran out of fetches inside the window", client));
+      end
+    end
+    wait_drain();
+    if (model.l2_requests_total != requests_before) begin
+      model.fail("the hit stream made l2 requests");
+    end
+
+    bytes_per_cycle = 32.0 * real'(model.window_returns) / real'(window_cycles);
+    $display("FIGURE hit_bytes_per_cycle %0.2f", bytes_per_cycle);
+    $display("FIGURE hit_latency_cycles %0d", model.measured_latency_max);
+    $display("FIGURE window_start_ns %0.1f", window_start_time / 1ns);
+    $display("FIGURE window_end_ns %0.1f", window_end_time / 1ns);
+    if (model.measured_count != 32) begin
+      model.fail($sformatf("%0d of 32 latency probes returned", model.measured_count));
+    end
+    if (model.window_returns != longint'(CLIENTS) * window_cycles) begin
+      model.fail($sformatf("%0d returns in %0d cycles of bank-disjoint hits, one per client and cycle expected",
+                           model.window_returns, window_cycles));
+    end
+  endtask
+
+  // random mixed traffic
+
+  task automatic background_commands();
+    int pause;
+    logic [47:0] addr;
+    logic [31:0] data;
+    background_done = 0;
+    while (background_running) begin
+      pause = int'(model.random.range(100, 400));
+      repeat (pause) @(posedge ahb_hclk);
+      if (!background_running) begin
+        break;
+      end
+      case (model.random.below(5))
+        0: begin
+          for (int line = 0; line < 4; line++) begin
+            model.rewrite_line(48'(block_address(TAG_POOL + model.random.below(pool_tags), model.random.below(4) * 9,
+                                                 model.random.below(BANKS), 0) >> 6));
+          end
+          command(OP_INVALIDATE_ALL);
+          wait_command_done();
+        end
+        1, 2: begin
+          addr = block_address(TAG_POOL + model.random.below(pool_tags), model.random.below(4) * 9,
+                               model.random.below(BANKS), 0);
+          invalidate_line(addr, 1);
+        end
+        3: begin
+          reg_read(REG_ERR_TAG_COUNT, data);
+          reg_read(REG_FILL_DROP_COUNT, data);
+        end
+        default: begin
+          reg_read(REG_STATUS, data);
+        end
+      endcase
+    end
+    background_done = 1;
+  endtask
+
+  task automatic random_phase(int kind, int count);
+    int starved;
+    starved = -1;
+    pool_tags = 6;
+    pool_bank = -1;
+    set_clients(int'(model.random.below(30)), 0, int'(model.random.below(4)));
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_withdraw_percent[client] = int'(model.random.below(3)) * 10;
+    end
+    case (kind)
+      0: set_l2(0, 16, 90, 0, 0);
+      1: set_l2(60, 200, 40, 3, 1);
+      2: begin
+        set_l2(10, 40, 100, 1, 1);
+        pool_tags = 2;
+        set_clients(0, 0, 2);
+      end
+      3: begin
+        set_l2(8, 30, 100, 0, 0);
+        starved = int'(model.random.below(CLIENTS));
+        pool_bank = starved;
+      end
+      default: begin
+        set_l2(0, 1, 100, 0, 1);
+        model.l2_hold = 1;
+      end
+    endcase
+    $display("random phase kind %0d at cycle %0d, %0d fetches per client", kind, cycle, count);
+
+    background_running = 1;
+    fork
+      background_commands();
+    join_none
+
+    if (starved >= 0) begin
+      // the starved client misses in one bank while the others stream hits there
+      model.client_starve[starved] = 1;
+      for (int client = 0; client < CLIENTS; client++) begin
+        if (client == starved) begin
+          for (int index = 0; index < count / 4; index++) begin
+            void'(model.push_fetch(client, with_noise(block_address(TAG_COLD + model.random.below(4096),
+                                                                    model.random.below(32), starved,
+                                                                    model.random.below(2))), random_wave()));
+          end
+        end else begin
+          for (int index = 0; index < count; index++) begin
+            void'(model.push_fetch(client, with_noise(block_address(TAG_POOL + model.random.below(2), 0, starved,
+                                                                    index % 2)), random_wave()));
+          end
+        end
+      end
+      repeat (800) @(posedge clk);
+      model.client_starve[starved] = 0;
+    end else begin
+      for (int client = 0; client < CLIENTS; client++) begin
+        push_random(client, count);
+      end
+      if (kind == 4) begin
+        repeat (300) @(posedge clk);
+        model.l2_hold = 0;
+      end
+    end
+
+    wait_drain();
+    background_running = 0;
+    while (!background_done) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_random();
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_slots[client] = int'(model.random.range(2, CREDIT_MAX));
+      model.credit_delay_max[client] = int'(model.random.below(2)) * 40;
+      $display("client %0d: %0d fetch-buffer slots", client, model.client_slots[client]);
+    end
+    power_up();
+    setup_overlay_and_patches();
+    for (int round = 0; round < 2; round++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        random_phase(kind, 300);
+      end
+    end
+  endtask
+
+  // collisions on one line and one set
+
+  task automatic test_collisions();
+    logic [47:0] addr;
+    logic [47:0] lines [6];
+    int line_number;
+    longint requests_before;
+    line_number = 0;
+    set_l2(6, 20, 100, 0, 0);
+    power_up();
+
+    // four clients, one missing line, same cycle
+    for (int bank = 0; bank < BANKS; bank++) begin
+      addr = block_address(TAG_EDGE + line_number, bank, bank, 0);
+      line_number++;
+      hold_all(1);
+      for (int client = 0; client < CLIENTS; client++) begin
+        void'(model.push_fetch(client, with_noise(addr + 48'(32 * (client % 2))), random_wave()));
+      end
+      repeat (2) @(posedge clk);
+      hold_all(0);
+      wait_drain();
+      expect_requests(addr, 1, "same-cycle fetches");
+    end
+
+    // consecutive cycles, and two cycles apart
+    for (int spacing = 1; spacing <= 2; spacing++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = block_address(TAG_EDGE + line_number, bank + 4, bank, 0);
+        line_number++;
+        hold_all(1);
+        for (int client = 0; client < CLIENTS; client++) begin
+          void'(model.push_fetch(client, with_noise(addr + 48'(32 * model.random.below(2))), random_wave()));
+        end
+        repeat (2) @(posedge clk);
+        for (int client = 0; client < CLIENTS; client++) begin
+          model.client_hold[(client + bank) % CLIENTS] = 0;
+          repeat (spacing) @(posedge clk);
+        end
+        wait_drain();
+        expect_requests(addr, 1, $sformatf("fetches %0d cycles apart", spacing));
+      end
+    end
+
+    // one client, both halves back to back
+    for (int bank = 0; bank < BANKS; bank++) begin
+      addr = block_address(TAG_EDGE + line_number, bank + 8, bank, 0);
+      line_number++;
+      model.client_hold[bank] = 1;
+      void'(model.push_fetch(bank, with_noise(addr), random_wave()));
+      void'(model.push_fetch(bank, with_noise(addr + 48'h20), random_wave()));
+      void'(model.push_fetch(bank, with_noise(addr), random_wave()));
+      repeat (2) @(posedge clk);
+      model.client_hold[bank] = 0;
+      wait_drain();
+      expect_requests(addr, 1, "one client, three fetches of one line");
+    end
+
+    // more waiters than an entry holds, the fill landing at every offset of the replay
+    for (int delay = 0; delay < 16; delay++) begin
+      addr = block_address(TAG_EDGE + line_number, 12 + delay % 8, delay % BANKS, 0);
+      line_number++;
+      set_l2(12 + delay, 12 + delay, 100, delay % 3, 0);
+      hold_all(1);
+      for (int client = 0; client < CLIENTS; client++) begin
+        for (int wave = 0; wave < 2 + delay % 3; wave++) begin
+          void'(model.push_fetch(client, with_noise(addr + 48'(32 * (wave % 2))), 16'(256 * client + wave)));
+        end
+      end
+      repeat (2) @(posedge clk);
+      for (int client = 0; client < CLIENTS; client++) begin
+        model.client_hold[client] = 0;
+        if (delay % 2 == 1) begin
+          @(posedge clk);
+        end
+      end
+      wait_drain();
+    end
+    set_l2(6, 20, 100, 0, 0);
+
+    // evictions and refills of used ways in every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < 6; way++) begin
+        lines[way] = block_address(TAG_EDGE + 64 + 8 * bank + way, 20 + bank, bank, 0);
+      end
+      for (int way = 0; way < 4; way++) begin
+        fetch_one(bank, lines[way], random_wave());
+      end
+      requests_before = model.l2_requests_total;
+      for (int way = 0; way < 4; way++) begin
+        fetch_one((bank + way) % CLIENTS, lines[way] + 48'h20, random_wave());
+      end
+      if (model.l2_requests_total != requests_before) begin
+        model.fail($sformatf("bank %0d: four lines of one set do not stay resident", bank));
+      end
+      // the most recently used way is never the victim
+      fetch_one(bank, lines[0], random_wave());
+      fetch_one(bank, lines[4], random_wave());
+      requests_before = model.l2_requests_total;
+      fetch_one(bank, lines[4], random_wave());
+      fetch_one(bank, lines[0] + 48'h20, random_wave());
+      if (model.l2_requests_total != requests_before) begin
+        model.fail($sformatf("bank %0d: the line just filled or the most recently used one was evicted", bank));
+      end
+      fetch_one(bank, lines[5], random_wave());
+      for (int round = 0; round < 2; round++) begin
+        for (int way = 5; way >= 0; way--) begin
+          fetch_one((bank + way) % CLIENTS, lines[way] + 48'(32 * round), random_wave());
+        end
+      end
+      requests_before = model.l2_requests_total;
+      for (int way = 0; way < 6; way++) begin
+        void'(model.push_fetch(way % CLIENTS, with_noise(lines[way]), random_wave()));
+      end
+      wait_drain();
+      if (model.l2_requests_total - requests_before < 2) begin
+        model.fail($sformatf("bank %0d: six lines of one set all hit in four ways", bank));
+      end
+    end
+
+    // fills back to back, into one bank and across banks
+    for (int round = 0; round < 3; round++) begin
+      model.l2_hold = 1;
+      set_l2(0, 0, 100, 0, round == 2);
+      for (int client = 0; client < CLIENTS; client++) begin
+        for (int index = 0; index < 4; index++) begin
+          int bank;
+          bank = round == 0 ? 0 : index;
+          addr = block_address(TAG_EDGE + 256 + 64 * round + 16 * client + index, 24 + index, bank, index % 2);
+          void'(model.push_fetch(client, with_noise(addr), random_wave()));
+        end
+      end
+      repeat (200) @(posedge clk);
+      model.l2_hold = 0;
+      wait_drain();
+    end
+  endtask
+
+  // parity errors through ERR_INJECT
+
+  task automatic read_counter(logic [11:0] addr, output int value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    value = int'(data[15:0]);
+    if (data[31:16] != 0) begin
+      model.fail($sformatf("counter %h reads %h, upper half not zero", addr, data));
+    end
+  endtask
+
+  task automatic expect_counter(logic [11:0] addr, int expected, string label);
+    int value;
+    read_counter(addr, value);
+    if (value != expected) begin
+      model.fail($sformatf("%s: counter %h reads %0d, expected %0d", label, addr, value, expected));
+    end
+  endtask
+
+  task automatic test_parity();
+    logic [47:0] line_p;
+    logic [47:0] line_q;
+    logic [47:0] line_r;
+    logic [47:0] line_s;
+    int tag_errors;
+    int data_errors;
+    set_l2(6, 20, 100, 0, 0);
+    power_up();
+    expect_counter(REG_ERR_TAG_COUNT, 0, "after reset");
+    expect_counter(REG_ERR_DATA_COUNT, 0, "after reset");
+    tag_errors = 0;
+    data_errors = 0;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      line_p = block_address(TAG_PARITY + bank, 5, bank, 0);
+      line_q = block_address(TAG_PARITY + 8 + bank, 6, bank, 0);
+      line_r = block_address(TAG_PARITY + 16 + bank, 7, bank, 0);
+      line_s = block_address(TAG_PARITY + 24 + bank, 7, bank, 0);
+
+      // data parity of word 0 is checked only by a fetch of the low half
+      reg_write(REG_ERR_INJECT, 32'h2 | 32'(bank << 4));
+      fetch_one(bank, line_p + 48'h20, random_wave());
+      expect_requests(line_p, 1, "data parity setup");
+      fetch_one((bank + 1) % CLIENTS, line_p + 48'h20, random_wave());
+      expect_counter(REG_ERR_DATA_COUNT, data_errors, "high half of a line with a bad word 0");
+      fetch_one((bank + 2) % CLIENTS, line_p, random_wave());
+      expect_requests(line_p, 2, "data parity error refetches the line");
+      data_errors++;
+      expect_counter(REG_ERR_DATA_COUNT, data_errors, "data parity error");
+      fetch_one(bank, line_p, random_wave());
+      expect_requests(line_p, 2, "refetched line is clean");
+      expect_counter(REG_ERR_DATA_COUNT, data_errors, "refetched line is clean");
+      expect_counter(REG_ERR_TAG_COUNT, tag_errors, "data parity error alone");
+
+      // tag parity with no clean copy
+      reg_write(REG_ERR_INJECT, 32'h1 | 32'(bank << 4));
+      fetch_one(bank, line_q, random_wave());
+      fetch_one((bank + 3) % CLIENTS, line_q + 48'h20, random_wave());
+      expect_requests(line_q, 2, "tag parity error refetches the line");
+      tag_errors++;
+      expect_counter(REG_ERR_TAG_COUNT, tag_errors, "tag parity error");
+      fetch_one(bank, line_q, random_wave());
+      expect_requests(line_q, 2, "refetched tag is clean");
+      expect_counter(REG_ERR_TAG_COUNT, tag_errors, "refetched tag is clean");
+
+      // tag parity in one way while another way holds the fetched line
+      fetch_one(bank, line_r, random_wave());
+      reg_write(REG_ERR_INJECT, 32'h1 | 32'(bank << 4));
+      fetch_one(bank, line_s, random_wave());
+      fetch_one((bank + 1) % CLIENTS, line_r + 48'h20, random_wave());
+      expect_requests(line_r, 1, "clean hit beside a tag parity error");
+      tag_errors++;
+      expect_counter(REG_ERR_TAG_COUNT, tag_errors, "clean hit beside a tag parity error");
+      fetch_one(bank, line_r, random_wave());
+      expect_counter(REG_ERR_TAG_COUNT, tag_errors, "errored way invalidated after the clean hit");
+      fetch_one(bank, line_s, random_wave());
+      expect_requests(line_s, 2, "errored way refetched");
+      expect_requests(line_r, 1, "clean line still resident");
+      expect_counter(REG_ERR_TAG_COUNT, tag_errors, "errored way refetched");
+      expect_counter(REG_ERR_DATA_COUNT, data_errors, "tag parity errors alone");
+    end
+
+    // errors under traffic
+    setup_overlay_and_patches(4);
+    for (int round = 0; round < 8; round++) begin
+      reg_write(REG_ERR_INJECT, 32'(model.random.range(1, 3)) | 32'(model.random.below(BANKS) << 4));
+      for (int client = 0; client < CLIENTS; client++) begin
+        push_random(client, 60);
+      end
+      wait_drain();
+    end
+  endtask
+
+  // overlay, patches and commands
+
+  task automatic feeder();
+    feeder_done = 0;
+    while (feeder_running) begin
+      for (int client = 0; client < CLIENTS; client++) begin
+        if (model.todo[client].size() < 8) begin
+          push_random(client, 8);
+        end
+      end
+      @(posedge clk);
+    end
+    feeder_done = 1;
+  endtask
+
+  task automatic test_commands();
+    logic [47:0] line_x;
+    logic [47:0] line_z;
+    logic [47:0] addr;
+    logic [31:0] data;
+    logic [31:0] saved;
+    int resp;
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_slots[client] = CREDIT_MAX;
+    end
+    set_l2(6, 20, 100, 0, 0);
+    power_up();
+    setup_overlay_and_patches();
+    for (logic [11:0] offset = REG_ID; offset <= REG_FILL_DROP_COUNT; offset += 4) begin
+      if (offset != REG_STATUS && offset < REG_ERR_TAG_COUNT) begin
+        reg_check(offset);
+      end
+    end
+
+    // uncontended overlay and patch fetches, which never reach the l2
+    for (int index = 0; index < 4; index++) begin
+      fetch_one(index, OVERLAY_BASE + 48'(32 * overlay_blocks[index]), random_wave(), 1);
+      fetch_one(0, patch_addr[0] + 48'(32 * (index % 2)), 16'h0A00 ^ 16'(index), 1);
+      expect_requests(OVERLAY_BASE + 48'(32 * overlay_blocks[index]), 0, "overlay fetch");
+      expect_requests(patch_addr[0], 0, "patch fetch");
+    end
+
+    // overlay and patch fetches, windows, lowest entry wins
+    for (int client = 0; client < CLIENTS; client++) begin
+      push_random(client, 200);
+    end
+    wait_drain();
+    addr = block_address(TAG_POOL + 3, 27, 3, 0);
+    patch_program(7, addr, 1, 16'h1230, 16'hFFF0, model.random.block(), model.random.block());
+    patch_program(9, addr, 1, 16'h1234, 16'hFFFF, model.random.block(), model.random.block());
+    for (int index = 0; index < 16; index++) begin
+      void'(model.push_fetch(1, with_noise(addr + 48'(32 * (index % 2))), 16'h1230 + 16'(index)));
+      void'(model.push_fetch(0, with_noise(addr), 16'h1234));
+    end
+    wait_drain();
+
+    // retarget entry 2 under traffic
+    line_x = block_address(TAG_POOL + 4, 18, 2, 0);
+    line_z = block_address(TAG_POOL + 5, 18, 2, 0);
+    patch_program(2, line_x, 1, 16'h0040, 16'h00F0, model.random.block(), model.random.block());
+    for (int index = 0; index < 1500; index++) begin
+      void'(model.push_fetch(1, with_noise((index % 3 == 0 ? line_z : line_x) + 48'(32 * (index % 2))),
+                             16'h0040 ^ 16'(index & 16'hFF0F)));
+      if (index % 4 == 0) begin
+        for (int client = 0; client < CLIENTS; client++) begin
+          if (client != 1) begin
+            void'(model.push_fetch(client, with_noise(index % 8 == 0 ? line_z : line_x), random_wave()));
+          end
+        end
+      end
+    end
+    model.client_gap_percent[1] = 20;
+    patch_program(2, line_z, 1, 16'h0040, 16'h00F0, model.random.block(), model.random.block(), 0);
+    repeat (100) @(posedge clk);
+    command(OP_PATCH_COMMIT, 2);
+    wait_command_done();
+    repeat (100) @(posedge clk);
+    patch_program(2, line_x, 1, 16'h0041, 16'h00F1, model.random.block(), model.random.block(), 0);
+    command(OP_PATCH_COMMIT, 2);
+    wait_command_done();
+    wait_drain();
+    model.client_gap_percent[1] = 0;
+
+    // every command under traffic
+    feeder_running = 1;
+    fork
+      feeder();
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      for (int line = 0; line < 16; line++) begin
+        model.rewrite_line(48'(block_address(TAG_POOL + model.random.below(pool_tags), model.random.below(4) * 9,
+                                             model.random.below(BANKS), 0) >> 6));
+      end
+      command(OP_INVALIDATE_ALL);
+      wait_command_done();
+      invalidate_line(block_address(TAG_POOL + model.random.below(pool_tags), model.random.below(4) * 9,
+                                    model.random.below(BANKS), 0), 1);
+      overlay_block_write(overlay_blocks[model.random.below(overlay_blocks.size())], model.random.block());
+      overlay_control(OVERLAY_BASE, round != 1);
+      patch_program(4, patch_addr[1], 2, 16'h5555, 16'hFFFF, model.random.block(), model.random.block());
+    end
+    overlay_control(OVERLAY_BASE_OTHER, 1);
+    overlay_base_active = OVERLAY_BASE_OTHER;
+    foreach (overlay_blocks[index]) begin
+      overlay_block_write(overlay_blocks[index], model.random.block());
+    end
+    repeat (500) @(posedge clk);
+    feeder_running = 0;
+    while (!feeder_done) begin
+      @(posedge clk);
+    end
+    wait_drain();
+
+    // a command waits for every fetch issued before its edge, which is the edge that loads ready low;
+    // one client streams a patched line, an overlay block or a resident bank line into each kind
+    set_clients(0, 0, 0);
+    line_x = block_address(TAG_POOL + 5, 27, 0, 0);
+    line_z = block_address(TAG_POOL + 4, 27, 3, 0);
+    patch_program(6, line_x, 1, 16'h0, 16'h0, model.random.block(), model.random.block());
+    overlay_control(OVERLAY_BASE, 1);
+    overlay_base_active = OVERLAY_BASE;
+    fetch_one(1, line_z, random_wave());
+    fetch_one(1, line_z + 48'h20, random_wave());
+    for (int round = 0; round < 6; round++) begin
+      case (round / 2)
+        0: begin
+          addr = line_x;
+          patch_program(6, line_x, 1, 16'h0, 16'h0, model.random.block(), model.random.block(), 0);
+        end
+        1: begin
+          addr = OVERLAY_BASE + 48'(32 * overlay_blocks[2]);
+          write_stage(model.random.block());
+        end
+        default: begin
+          addr = line_z;
+          model.rewrite_line(line_z[47:6]);
+        end
+      endcase
+      for (int index = 0; index < 200; index++) begin
+        void'(model.push_fetch(1, with_noise(addr + 48'(round / 2 == 1 ? 0 : 32 * (index % 2))), random_wave()));
+      end
+      repeat (20 + round) @(posedge clk);
+      model.command_view = model.views.size();
+      fork
+        case (round / 2)
+          0: command(OP_PATCH_COMMIT, 6);
+          1: command(OP_OVERLAY_UPDATE, 0, overlay_blocks[2]);
+          default: command(OP_INVALIDATE_ALL);
+        endcase
+        begin
+          do begin
+            @(posedge clk);
+            #(2 * SKEW);
+          end while (cl_req_ready[1]);
+          model.command_edge = cycle;
+          if (trace) begin
+            $display("%0.3f ns command edge at cycle %0d, %0d fetches of client 1 outstanding", $realtime / 1ns, cycle,
+                     model.outstanding[1].size());
+          end
+        end
+      join
+      wait_command_done();
+      wait_drain();
+      model.command_edge = -1;
+    end
+
+    // a command held pending by a slow l2
+    set_l2(700, 700, 100, 0, 0);
+    for (int client = 0; client < CLIENTS; client++) begin
+      void'(model.push_fetch(client, with_noise(block_address(TAG_COLD + 100 + client, 30, client, 0)), random_wave()));
+    end
+    repeat (40) @(posedge clk);
+    reg_read(REG_PATCH_MATCH, saved);
+    command(OP_INVALIDATE_ALL);
+    reg_read(REG_STATUS, data);
+    if (!data[0]) begin
+      model.fail("STATUS busy low while a command waits for the drain");
+    end
+    command(OP_OVERLAY_CONTROL, 0, 0, RESP_ERROR);
+    reg_read(REG_STATUS, data);
+    if (!data[3]) begin
+      model.fail("STATUS command error not set after a refused command");
+    end
+    reg_read(REG_STATUS, data);
+    if (data[3]) begin
+      model.fail("STATUS command error not cleared by its read");
+    end
+    reg_write(REG_PATCH_LINE_LO, 32'hFFFF_FFC0, RESP_ERROR);
+    reg_write(REG_PATCH_LINE_HI, 32'h0000_FFFF, RESP_ERROR);
+    reg_write(REG_PATCH_MATCH, ~saved, RESP_ERROR);
+    reg_write(REG_PATCH_MASK, 32'h0000_5A5A, RESP_ERROR);
+    reg_write(REG_PATCH_DATA, 32'h0, RESP_ERROR);
+    reg_write(REG_OVL_BASE_LO, 32'h1234_5000, RESP_ERROR);
+    reg_write(REG_OVL_BASE_HI, 32'h0000_4321, RESP_ERROR);
+    reg_write(REG_OVL_CTRL, 32'h0, RESP_ERROR);
+    reg_write(REG_STAGE0 + 12'h8, 32'hDEAD_BEEF, RESP_ERROR);
+    reg_write(REG_CMD_ADDR_LO, 32'h0BAD_F00D);
+    reg_write(REG_PATCH_SEL, 32'h3);
+    reg_read(REG_STATUS, data);
+    if (!data[0]) begin
+      model.fail("STATUS busy low before the slow fills returned");
+    end
+    wait_command_done(8000);
+    wait_drain();
+    for (logic [11:0] offset = REG_CMD_ADDR_LO; offset <= REG_PATCH_DATA; offset += 4) begin
+      reg_check(offset);
+    end
+    for (int word = 0; word < 8; word++) begin
+      reg_check(REG_STAGE0 + 12'(4 * word));
+    end
+    set_l2(6, 20, 100, 0, 0);
+
+    // refused and ignored accesses
+    for (int op = 0; op < 8; op++) begin
+      if (op == 0 || op > 5) begin
+        command(op, 0, 0, RESP_ERROR);
+      end
+    end
+    reg_read(REG_STATUS, data);
+    if (data[0] || !data[3]) begin
+      model.fail($sformatf("STATUS %h after refused commands", data));
+    end
+    reg_read(12'h048, data, RESP_ERROR);
+    reg_write(12'h07C, 32'h1, RESP_ERROR);
+    reg_read(12'h0A0, data, RESP_ERROR);
+    reg_read(12'hFFC, data, RESP_ERROR);
+    ahb_access(1, REG_STAGE0, 32'h1, RESP_ERROR, data, resp, 3'b000);
+    ahb_access(0, REG_ID, 32'h0, RESP_ERROR, data, resp, 3'b001);
+    ahb_access(1, REG_STAGE0 + 12'h2, 32'h1, RESP_ERROR, data, resp);
+    ahb_access(0, REG_ID + 12'h1, 32'h0, RESP_ERROR, data, resp);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_ERR_TAG_COUNT, 32'h1234);
+    reg_check(REG_ID);
+    reg_check(REG_CMD);
+    reg_check(REG_PATCH_DATA);
+    reg_check(REG_ERR_INJECT);
+    reg_check(REG_STAGE0);
+    expect_counter(REG_ERR_TAG_COUNT, 0, "write to a read-only counter");
+
+    // pipelined accesses, another slave's wait states, selection without a transfer
+    for (int round = 0; round < 8; round++) begin
+      logic [31:0] value;
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      int first_resp;
+      int second_resp;
+      logic [11:0] stage_addr;
+      value = 32'(model.random.next());
+      stage_addr = REG_STAGE0 + 12'(4 * (round % 8));
+      u_ahb.transfer_pair(1, stage_addr, value, 0, stage_addr, 32'h0, first_data, first_resp, second_data, second_resp);
+      if (first_resp != RESP_OKAY || second_resp != RESP_OKAY || second_data != value) begin
+        model.fail($sformatf("pipelined write and read of %h: %0d %0d, read %h, wrote %h", stage_addr, first_resp,
+                             second_resp, second_data, value));
+      end
+      model.register_written(stage_addr, value);
+      u_ahb.transfer_pair(1, 12'h0F0, value, 0, REG_ID, 32'h0, first_data, first_resp, second_data, second_resp);
+      if (first_resp != RESP_ERROR || second_resp != RESP_OKAY || second_data != ID_VALUE) begin
+        model.fail($sformatf("pipelined refused write and ID read: %0d %0d, read %h", first_resp, second_resp,
+                             second_data));
+      end
+      u_ahb.transfer(0, REG_ID, 32'h0, 3'b010, data, resp, 1, round % 4 + 1);
+      if (resp != RESP_OKAY || data != ID_VALUE) begin
+        model.fail($sformatf("ID read behind %0d wait states of another slave: %0d, %h", round % 4 + 1, resp, data));
+      end
+      u_ahb.select_without_access(round % 2 == 0 ? 2'b00 : 2'b01, stage_addr, round % 3 + 1);
+      reg_check(stage_addr);
+    end
+    for (int client = 0; client < CLIENTS; client++) begin
+      push_random(client, 100);
+    end
+    wait_drain();
+  endtask
+
+  // reset tests
+
+  // the slave takes its first address phase at the fourth edge after the release
+  task automatic first_access_after_fabric_reset(int expected = RESP_OKAY);
+    logic [31:0] data;
+    logic [31:0] value;
+    int resp;
+    repeat (2) @(posedge ahb_hclk);
+    value = 32'(model.random.next());
+    u_ahb.wait_limit = 64;
+    ahb_access(1, REG_OVL_BASE_LO, value, expected, data, resp);
+    u_ahb.wait_limit = 32;
+    reg_check(REG_OVL_BASE_LO);
+  endtask
+
+  task automatic check_cleared_state(logic [47:0] resident);
+    longint requests_before;
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    if (data[2]) begin
+      model.fail("overlay still enabled after a cache reset");
+    end
+    expect_counter(REG_ERR_TAG_COUNT, 0, "after a cache reset");
+    expect_counter(REG_ERR_DATA_COUNT, 0, "after a cache reset");
+    expect_counter(REG_FILL_DROP_COUNT, 0, "after a cache reset");
+    reg_check(REG_OVL_CTRL);
+    reg_check(REG_PATCH_SEL);
+    reg_check(REG_PATCH_MATCH);
+    wait_drain();
+    requests_before = model.l2_requests_total;
+    fetch_one(0, resident, random_wave());
+    if (model.l2_requests_total == requests_before) begin
+      model.fail($sformatf("line %h still hits after a cache reset", resident));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [47:0] resident;
+    logic [31:0] data;
+    int drops;
+    int kind;
+    set_l2(6, 30, 90, 2, 1);
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_slots[client] = int'(model.random.range(2, CREDIT_MAX));
+    end
+    power_up();
+    resident = block_address(TAG_EDGE + 1000, 31, 0, 0);
+
+    for (int round = 0; round < 10; round++) begin
+      kind = round < 5 ? round : int'(model.random.below(5));
+      setup_overlay_and_patches(3);
+      fetch_one(0, resident, random_wave());
+      set_clients(int'(model.random.below(20)), 0, int'(model.random.below(3)));
+      for (int client = 0; client < CLIENTS; client++) begin
+        push_random(client, 150);
+      end
+      repeat (model.random.range(20, 300)) @(posedge clk);
+      #(cycle_fraction(model.random.range(5, 95)));
+      $display("reset round %0d: kind %0d at cycle %0d", round, kind, cycle);
+      case (kind)
+
+        // cache alone, the fabric side asking during it
+        0: begin
+          fork
+            cache_reset();
+            begin
+              repeat (2) @(posedge ahb_hclk);
+              reg_read(REG_ID, data, RESP_ERROR);
+            end
+          join
+          wait_ready();
+          check_identity();
+          check_cleared_state(resident);
+        end
+
+        // cache alone, accesses at the first and fifth edge after it
+        3: begin
+          cache_reset_with_access();
+          wait_ready();
+          check_cleared_state(resident);
+        end
+
+        // fabric alone: fetching goes on untouched
+        1: begin
+          fabric_reset();
+          first_access_after_fabric_reset();
+          wait_drain();
+        end
+
+        // a command written before init done
+        4: begin
+          cache_reset();
+          repeat (5) @(posedge ahb_hclk);
+          command(OP_INVALIDATE_ALL);
+          wait_command_done();
+          check_identity();
+          check_cleared_state(resident);
+        end
+
+        // both at once
+        default: begin
+          fork
+            cache_reset();
+            fabric_reset();
+          join
+
+          // the cache side may still be leaving its own reset
+          first_access_after_fabric_reset(RESP_ANY);
+          wait_ready();
+          check_cleared_state(resident);
+        end
+      endcase
+    end
+
+    // a reset between the beats of a fill
+    set_l2(20, 20, 100, 6, 0);
+    model.l2_beat_gap_min = 6;
+    for (int round = 0; round < 4; round++) begin
+      void'(model.push_fetch(round, with_noise(block_address(TAG_COLD + 200 + round, round, round, 0)), random_wave()));
+      while (!u_l2.sending) begin
+        @(posedge clk);
+      end
+      @(posedge clk);
+      #(cycle_fraction(33));
+      cache_reset();
+      wait_ready();
+      if (!model.stale_valid) begin
+        model.fail("no fill was cut by the reset");
+      end
+      read_counter(REG_FILL_DROP_COUNT, drops);
+      model.stray_id.push_back(model.stale_id);
+      model.stray_last.push_back(1'b1);
+      model.stray_data.push_back(model.stale_data);
+      model.stray_id.push_back(4'(4 * round + 3));
+      model.stray_last.push_back(1'b0);
+      model.stray_data.push_back(model.random.block());
+      model.stray_id.push_back(4'(4 * round + 3));
+      model.stray_last.push_back(1'b1);
+      model.stray_data.push_back(model.random.block());
+      model.stale_valid = 0;
+      repeat (20) @(posedge clk);
+      expect_counter(REG_FILL_DROP_COUNT, drops + 3, "beats with no outstanding miss");
+      fetch_one(round, block_address(TAG_COLD + 200 + round, round, round, 0), random_wave());
+      fetch_one(round, block_address(TAG_COLD + 200 + round, round, round, 1), random_wave());
+    end
+  endtask
+
+  // resets in every cycle of an ahb access
+
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] read_value;
+    int resp;
+    set_l2(4, 12, 100, 0, 0);
+    power_up();
+
+    // cache reset while a register write crosses
+    for (int offset = 0; offset < 32; offset++) begin
+      for (int client = 0; client < CLIENTS; client++) begin
+        push_random(client, 20);
+      end
+      fork
+        ahb_access(1, REG_STAGE0 + 12'h4, 32'(offset), RESP_ANY, data, resp);
+        begin
+          @(posedge ahb_hclk);
+          repeat (offset) @(posedge clk);
+          #(cycle_fraction(model.random.range(5, 95)));
+          cache_reset();
+        end
+      join
+      wait_ready();
+      check_identity();
+      reg_write(REG_STAGE0 + 12'h8, 32'(offset) ^ 32'h5A5A_0000);
+      reg_check(REG_STAGE0 + 12'h8);
+      wait_drain();
+    end
+
+    // fabric reset while a register write crosses
+    reg_write(REG_OVL_BASE_HI, 32'h0);
+    reg_write(REG_OVL_CTRL, 32'h0);
+    for (int offset = 0; offset < 32; offset++) begin
+      for (int client = 0; client < CLIENTS; client++) begin
+        push_random(client, 20);
+      end
+      reg_write(REG_OVL_BASE_LO, 32'h0011_1000 * 32'(offset % 7 + 1));
+      reg_read(REG_OVL_BASE_LO, old_value);
+      fork
+        ahb_access(1, REG_OVL_BASE_LO, ~old_value & 32'hFFFF_F000, RESP_ANY, data, resp);
+        begin
+          @(posedge ahb_hclk);
+          repeat (offset) @(posedge clk);
+          #(cycle_fraction(model.random.range(5, 95)));
+          fabric_reset();
+        end
+      join
+      repeat (2) @(posedge ahb_hclk);
+      u_ahb.wait_limit = 64;
+      reg_read(REG_OVL_BASE_LO, read_value);
+      u_ahb.wait_limit = 32;
+      if (read_value != old_value && read_value != (~old_value & 32'hFFFF_F000)) begin
+        model.fail($sformatf("write cut by a fabric reset left OVL_BASE_LO at %h, neither %h nor its inverse", read_value,
+                             old_value));
+      end
+      model.register_written(REG_OVL_BASE_LO, read_value);
+      reg_read(REG_STATUS, data);
+      if (data[0] || data[3]) begin
+        model.fail($sformatf("STATUS %h after a register write cut by a fabric reset", data));
+      end
+      wait_drain();
+    end
+
+    // fabric reset while a command crosses; both outcomes leave the same view
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int client = 0; client < CLIENTS; client++) begin
+        push_random(client, 20);
+      end
+      fork
+        begin
+          model.command_begin(OP_INVALIDATE_ALL, 0, 0);
+          u_ahb.transfer(1, REG_CMD, 32'(OP_INVALIDATE_ALL), 3'b010, data, resp);
+          model.command_end(1);
+        end
+        begin
+          @(posedge ahb_hclk);
+          repeat (offset) @(posedge clk);
+          #(cycle_fraction(model.random.range(5, 95)));
+          fabric_reset();
+        end
+      join
+      repeat (2) @(posedge ahb_hclk);
+      u_ahb.wait_limit = 64;
+      reg_read(REG_STATUS, data);
+      u_ahb.wait_limit = 32;
+      wait_command_done();
+      command(OP_OVERLAY_CONTROL);
+      wait_command_done();
+      wait_drain();
+    end
+  endtask
+
+  // test selection
+
+  initial begin
+    real period_ns;
+    period_ns = 0.941;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period = period_ns * 1ns;
+    end
+    clk_high = real'(int'(period_ns * 500.0)) * 1ps;
+    clk_low = period - clk_high;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace_bench");
+    void'($value$plusargs("seed=%d", seed));
+    model = new(seed);
+    hclk_phase = real'(model.random.range(50, 2450)) * 1ps;
+    configured = 1;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period / 1ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "collisions": test_collisions();
+      "parity": test_parity();
+      "commands": test_commands();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drain();
+    finish_test();
+  end
+
+endmodule
