@@ -34,7 +34,8 @@ signoff_step() {
 signoff_step bank_function signoff/icache_bank.toml --only lock,design,bench --out build/ci/signoff_bank_function
 signoff_step top_function signoff/icache.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
 step bank_place make place_bank THREADS="${THREADS:-8}"
-step floorplan_targets make check_floorplan
+step bank_views make bank_views THREADS="${THREADS:-8}"
+step floorplan_targets make check_floorplan_bank
 signoff_step bank_early signoff/icache_bank.toml --early build/icache_bank/3_place.odb --out build/ci/signoff_bank_early
 signoff_step top_early signoff/icache.toml --early build/icache/1_synth.v --out build/ci/signoff_top_early
 

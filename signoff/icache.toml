@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "icache_bank"
 lef = "build/icache_bank/icache_bank.lef"
 gds = "build/icache_bank/6_final.gds"
-lib = { slow = "build/icache_bank/icache_bank_SS.lib", fast = "build/icache_bank/icache_bank_FF.lib" }
+lib = { slow = "build/icache_bank/icache_bank_SS.lib", typical = "build/icache_bank/icache_bank_TT.lib", fast = "build/icache_bank/icache_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -43,3 +43,8 @@ scheme = "reset"
 from = ["rst_n", "ahb_hresetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

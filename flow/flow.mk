@@ -1,0 +1,56 @@
+OPENROAD ?= openroad
+FLOW_RUN = BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+BANK_DIR := $(BUILD)/icache_bank
+TOP_DIR := $(BUILD)/icache
+FLOW_LIB := flow/lib/kit.tcl flow/lib/util.tcl
+
+.PHONY: floorplan place place_bank bank_views check_floorplan check_floorplan_bank pictures
+
+floorplan: $(BANK_DIR)/2_pdn.odb $(TOP_DIR)/2_pdn.odb
+place_bank: $(BANK_DIR)/3_place.odb
+bank_views: $(BANK_DIR)/icache_bank.lef $(BANK_DIR)/icache_bank_SS.lib $(BANK_DIR)/icache_bank_TT.lib $(BANK_DIR)/icache_bank_FF.lib
+place: $(BANK_DIR)/3_place.odb bank_views $(TOP_DIR)/3_place.odb pictures
+pictures: $(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png
+
+# each stage reruns when its scripts change, or when the database it starts from is rebuilt
+# usage: $(eval $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS,SOURCES))
+define flow_stage
+$(BUILD)/$(1)/$(2).sha: FORCE ; $$(call content_hash,$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/$(3) $(5))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha $(4)
+	$$(FLOW_RUN) -log $(BUILD)/$(1)/$(2).log flow/$(1)/$(3)
+endef
+
+# bank partition
+$(eval $(call flow_stage,icache_bank,2_floorplan,floorplan.tcl,$(BANK_DIR)/1_synth.v,flow/scan/scan_swap.tcl))
+$(eval $(call flow_stage,icache_bank,2_pdn,pdn.tcl,$(BANK_DIR)/2_floorplan.odb,))
+$(eval $(call flow_stage,icache_bank,3_place,place.tcl,$(BANK_DIR)/2_pdn.odb,constraints/icache_bank.func.sdc flow/scan/scan_stitch.tcl))
+
+# the bank's views for the top: its abstract and one timing view per corner, each in a session of its own
+$(BANK_DIR)/abstract.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache_bank/setup.tcl flow/icache_bank/abstract.tcl)
+$(BANK_DIR)/icache_bank.lef: $(BANK_DIR)/abstract.sha $(BANK_DIR)/3_place.odb
+	$(FLOW_RUN) -log $(BANK_DIR)/abstract.log flow/icache_bank/abstract.tcl
+
+$(BANK_DIR)/timing_model.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache_bank/setup.tcl flow/icache_bank/timing_model.tcl constraints/icache_bank.func.sdc)
+$(BANK_DIR)/icache_bank_%.lib: $(BANK_DIR)/timing_model.sha $(BANK_DIR)/3_place.odb
+	CORNERS=$* $(FLOW_RUN) -log $(BANK_DIR)/timing_model_$*.log flow/icache_bank/timing_model.tcl
+
+# top level, with four bank abstracts
+$(eval $(call flow_stage,icache,2_floorplan,floorplan.tcl,$(TOP_DIR)/1_synth.v $(BANK_DIR)/icache_bank.lef,flow/scan/scan_swap.tcl))
+$(eval $(call flow_stage,icache,2_pdn,pdn.tcl,$(TOP_DIR)/2_floorplan.odb,))
+# the top's global placement now and then diverges (GPL-0305) at one density and not at another, so it gets a second try
+$(TOP_DIR)/3_place.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setup.tcl flow/icache/place.tcl constraints/icache.func.sdc flow/scan/scan_stitch.tcl)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sha $(TOP_DIR)/2_pdn.odb $(BANK_DIR)/icache_bank_SS.lib
+	$(FLOW_RUN) -log $(TOP_DIR)/3_place.log flow/icache/place.tcl || \
+	PLACE_DENSITY=0.75 $(FLOW_RUN) -log $(TOP_DIR)/3_place.retry.log flow/icache/place.tcl
+
+# pictures of the placed levels, drawn without a display
+%/3_place.png: %/3_place.odb scripts/layout_picture.tcl
+	DB=$< PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+
+# floorplan and scan targets of the placed levels
+check_floorplan_bank: $(BANK_DIR)/3_place.odb
+	LEVEL=icache_bank BUILD=$(BUILD) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check_floorplan: check_floorplan_bank $(TOP_DIR)/3_place.odb
+	LEVEL=icache BUILD=$(BUILD) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
