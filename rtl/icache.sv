@@ -136,6 +136,10 @@ module icache (
   logic                fill_last;
   logic [255:0]        fill_data;
   logic                fill_drop;
+  logic [1:0]          west_fill_valid;
+  logic [1:0]          west_fill_entry;
+  logic                west_fill_last;
+  logic [255:0]        west_fill_data;
   logic                access_request;
   logic [11:2]         access_addr;
   logic                access_write;
@@ -158,6 +162,9 @@ module icache (
   logic [3:0]          bank_cmd_done;
   logic [3:0]          bank_idle;
   logic [3:0]          bank_init_done;
+  logic [3:0]          bank_cmd_done_port;
+  logic [3:0]          bank_idle_port;
+  logic [3:0]          bank_init_done_port;
   logic                patch_commit;
   logic [3:0]          patch_commit_entry;
   logic                overlay_activate;
@@ -356,17 +363,17 @@ module icache (
     .miss_entry      (miss_entry[0]),
     .miss_client     (miss_client[0]),
     .miss_wave       (miss_wave[0]),
-    .fill_valid      (fill_valid[0]),
-    .fill_entry      (fill_entry),
-    .fill_last       (fill_last),
-    .fill_data       (fill_data),
+    .fill_valid      (west_fill_valid[0]),
+    .fill_entry      (west_fill_entry),
+    .fill_last       (west_fill_last),
+    .fill_data       (west_fill_data),
     .cmd_valid       (bank_cmd_valid[0]),
     .cmd_op          (bank_cmd_op),
     .cmd_tag         (bank_cmd_tag),
     .cmd_set         (bank_cmd_set),
-    .cmd_done        (bank_cmd_done[0]),
-    .bank_idle       (bank_idle[0]),
-    .init_done       (bank_init_done[0]),
+    .cmd_done        (bank_cmd_done_port[0]),
+    .bank_idle       (bank_idle_port[0]),
+    .init_done       (bank_init_done_port[0]),
     .inject_tag      (inject_tag[0]),
     .inject_data     (inject_data[0]),
     .err_tag         (err_tag[0]),
@@ -403,17 +410,17 @@ module icache (
     .miss_entry      (miss_entry[1]),
     .miss_client     (miss_client[1]),
     .miss_wave       (miss_wave[1]),
-    .fill_valid      (fill_valid[1]),
-    .fill_entry      (fill_entry),
-    .fill_last       (fill_last),
-    .fill_data       (fill_data),
+    .fill_valid      (west_fill_valid[1]),
+    .fill_entry      (west_fill_entry),
+    .fill_last       (west_fill_last),
+    .fill_data       (west_fill_data),
     .cmd_valid       (bank_cmd_valid[1]),
     .cmd_op          (bank_cmd_op),
     .cmd_tag         (bank_cmd_tag),
     .cmd_set         (bank_cmd_set),
-    .cmd_done        (bank_cmd_done[1]),
-    .bank_idle       (bank_idle[1]),
-    .init_done       (bank_init_done[1]),
+    .cmd_done        (bank_cmd_done_port[1]),
+    .bank_idle       (bank_idle_port[1]),
+    .init_done       (bank_init_done_port[1]),
     .inject_tag      (inject_tag[1]),
     .inject_data     (inject_data[1]),
     .err_tag         (err_tag[1]),
@@ -458,9 +465,9 @@ module icache (
     .cmd_op          (bank_cmd_op),
     .cmd_tag         (bank_cmd_tag),
     .cmd_set         (bank_cmd_set),
-    .cmd_done        (bank_cmd_done[2]),
-    .bank_idle       (bank_idle[2]),
-    .init_done       (bank_init_done[2]),
+    .cmd_done        (bank_cmd_done_port[2]),
+    .bank_idle       (bank_idle_port[2]),
+    .init_done       (bank_init_done_port[2]),
     .inject_tag      (inject_tag[2]),
     .inject_data     (inject_data[2]),
     .err_tag         (err_tag[2]),
@@ -505,14 +512,27 @@ module icache (
     .cmd_op          (bank_cmd_op),
     .cmd_tag         (bank_cmd_tag),
     .cmd_set         (bank_cmd_set),
-    .cmd_done        (bank_cmd_done[3]),
-    .bank_idle       (bank_idle[3]),
-    .init_done       (bank_init_done[3]),
+    .cmd_done        (bank_cmd_done_port[3]),
+    .bank_idle       (bank_idle_port[3]),
+    .init_done       (bank_init_done_port[3]),
     .inject_tag      (inject_tag[3]),
     .inject_data     (inject_data[3]),
     .err_tag         (err_tag[3]),
     .err_data        (err_data[3])
   );
+
+  // bank status is registered before it reaches the sequencer and the port enables
+  always_ff @(posedge clk) begin
+    if (!cache_rst_n) begin
+      bank_cmd_done <= 4'd0;
+      bank_idle <= 4'd0;
+      bank_init_done <= 4'd0;
+    end else begin
+      bank_cmd_done <= bank_cmd_done_port;
+      bank_idle <= bank_idle_port;
+      bank_init_done <= bank_init_done_port;
+    end
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_addr
     assign src_addr[b] = {bank_ret_tag[b], bank_ret_set[b], 2'(b), bank_ret_half[b]};
@@ -564,6 +584,23 @@ module icache (
     .fill_last     (fill_last),
     .fill_data     (fill_data),
     .fill_drop     (fill_drop)
+  );
+
+  // second fill stage in the spine for the west banks
+  icache_fill_stage #(
+    .BANKS (2)
+  ) u_fill_spine (
+    .clk       (clk),
+    .rst_n     (cache_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (fill_valid[1:0]),
+    .in_entry  (fill_entry),
+    .in_last   (fill_last),
+    .in_data   (fill_data),
+    .out_valid (west_fill_valid),
+    .out_entry (west_fill_entry),
+    .out_last  (west_fill_last),
+    .out_data  (west_fill_data)
   );
 
   // AHB slave on the fabric clock

@@ -93,6 +93,7 @@ module icache_bank #(
   logic        s3_tag_written;
   logic        s3_line_read;
   logic [34:0] s3_tag;
+  logic        s3_tag_parity;
   logic [4:0]  s3_set;
   logic        s3_half;
   logic [1:0]  s3_client;
@@ -111,18 +112,45 @@ module icache_bank #(
   logic [1:0]  s4_client;
   logic [15:0] s4_wave;
   logic [1:0]  s4_entry;
-  logic        s4_line;
   logic        s4_hit;
   logic [1:0]  s4_way;
   logic [3:0]  s4_parity;
   logic [3:0]  s4_tag_error;
   logic [3:0]  s4_invalid;
 
+  // fill port registers, ahead of any decode
+  logic         beat_in_valid;
+  logic [1:0]   beat_in_entry;
+  logic         beat_in_last;
+  logic [255:0] beat_in_data;
+  logic         beat_in_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_in_valid <= 1'b0;
+    end else begin
+      beat_in_valid <= fill_valid;
+    end
+  end
+
+  clock_gate u_fill_gate (
+    .clk       (clk),
+    .enable    (fill_valid),
+    .scan_en   (scan_en),
+    .gated_clk (beat_in_clk)
+  );
+
+  always_ff @(posedge beat_in_clk) begin
+    beat_in_entry <= fill_entry;
+    beat_in_last <= fill_last;
+    beat_in_data <= fill_data;
+  end
+
   // miss tracker
   logic        head_ok;
   logic        s4_match;
+  logic        data_error;
   logic [3:0]  claimed;
-  logic        alloc;
   logic [1:0]  victim;
   logic        answer_valid;
   logic [1:0]  answer_entry;
@@ -169,7 +197,9 @@ module icache_bank #(
     .s4_entry       (s4_entry),
     .s4_match       (s4_match),
     .claimed        (claimed),
-    .alloc          (alloc),
+    .alloc_clean    (s4_lookup && !s4_hit),
+    .alloc_checked  (s4_lookup && s4_hit),
+    .data_error     (data_error),
     .alloc_way      (victim),
     .answer_valid   (answer_valid),
     .answer_entry   (answer_entry),
@@ -196,9 +226,9 @@ module icache_bank #(
     .miss_entry     (miss_entry),
     .miss_client    (miss_client),
     .miss_wave      (miss_wave),
-    .fill_valid     (fill_valid),
-    .fill_entry     (fill_entry),
-    .fill_last      (fill_last),
+    .fill_valid     (beat_in_valid),
+    .fill_entry     (beat_in_entry),
+    .fill_last      (beat_in_last),
     .beat_valid     (beat_valid),
     .beat_line      (beat_line),
     .idle           (tracker_idle)
@@ -206,7 +236,7 @@ module icache_bank #(
 
   // fill buffer
   logic [255:0] fill_write_data;
-  logic [255:0] fill_answer_data;
+  logic [3:0][255:0] fill_half_lines;
   logic [7:0]   fill_parity;
 
   icache_bank_fill_buffer u_fill_buffer (
@@ -214,14 +244,12 @@ module icache_bank #(
     .scan_en     (scan_en),
     .beat_valid  (beat_valid),
     .beat_line   (beat_line),
-    .beat_last   (fill_last),
-    .beat_data   (fill_data),
+    .beat_last   (beat_in_last),
+    .beat_data   (beat_in_data),
     .write_line  (write_line),
     .write_half  (s3_data_half),
     .write_data  (fill_write_data),
-    .answer_line (s4_line),
-    .answer_half (s4_half),
-    .answer_data (fill_answer_data),
+    .half_lines  (fill_half_lines),
     .parity_line (write_line),
     .parity      (fill_parity)
   );
@@ -466,14 +494,21 @@ module icache_bank #(
     .gated_clk (s3_clk)
   );
 
-  always_ff @(posedge s3_clk) begin
+  logic [34:0] s3_tag_next;
+
+  always_comb begin
     if (line_read_pending) begin
-      s3_tag <= cmd_line_tag;
+      s3_tag_next = cmd_line_tag;
     end else if (answer_valid) begin
-      s3_tag <= answer_tag;
+      s3_tag_next = answer_tag;
     end else begin
-      s3_tag <= head_tag;
+      s3_tag_next = head_tag;
     end
+  end
+
+  always_ff @(posedge s3_clk) begin
+    s3_tag <= s3_tag_next;
+    s3_tag_parity <= !(^s3_tag_next);
     s3_set <= answer_valid ? answer_set : head_set;
     s3_half <= answer_valid ? answer_half : head_half;
     s3_client <= answer_valid ? answer_client : head_client;
@@ -494,7 +529,9 @@ module icache_bank #(
     assign tag_valid[w] = tag_rdata[w][35];
     assign tag_match[w] = tag_rdata[w][34:0] == s3_tag;
     assign tag_error[w] = ^tag_rdata[w][36:0];
-    assign clean_match[w] = tag_valid[w] && tag_match[w] && !tag_error[w];
+    // a matching way holds exactly the looked-up tag, so its parity check needs only the stored
+    // parity bit, which keeps the parity tree off the data SRAM address
+    assign clean_match[w] = tag_valid[w] && tag_match[w] && tag_rdata[w][36] == s3_tag_parity;
     assign way_parity[w] = tag_rdata[w][44:37];
   end
 
@@ -507,7 +544,8 @@ module icache_bank #(
   logic [7:0]   data_addr;
   logic [1:0][127:0] data_rdata;
 
-  assign data_ce = (s3_lookup && hit) || s3_data;
+  // a lookup reads the data SRAMs whether or not it hits, to keep the compare off the enable
+  assign data_ce = s3_lookup || s3_data;
   assign data_addr = s3_data ? {write_set, write_way, s3_data_half} : {s3_set, hit_way, s3_half};
 
   for (genvar d = 0; d < 2; d++) begin : g_data_ram
@@ -550,7 +588,6 @@ module icache_bank #(
     s4_client <= s3_client;
     s4_wave <= s3_wave;
     s4_entry <= s3_tag_written ? s3_write_entry : s3_entry;
-    s4_line <= s3_line;
     s4_hit <= hit;
     s4_way <= hit_way;
     s4_parity <= s3_half ? hit_parity[7:4] : hit_parity[3:0];
@@ -558,9 +595,19 @@ module icache_bank #(
     s4_invalid <= ~tag_valid & ~tag_error;
   end
 
+  // return data select, registered one-hot over the data SRAMs and the four fill buffer half lines
+  logic [4:0]   s4_pick;
+  logic [255:0] sram_data;
+
+  always_ff @(posedge s4_clk) begin
+    s4_pick[0] <= !s3_answer;
+    for (int k = 0; k < 4; k++) begin
+      s4_pick[k+1] <= s3_answer && {s3_line, s3_half} == 2'(k);
+    end
+  end
+
   // data parity check, a failing hit becomes a miss
   logic [3:0] word_parity;
-  logic       data_error;
 
   assign word_parity[0] = ^data_rdata[0][63:0];
   assign word_parity[1] = ^data_rdata[0][127:64];
@@ -568,10 +615,16 @@ module icache_bank #(
   assign word_parity[3] = ^data_rdata[1][127:64];
   assign data_error = s4_lookup && s4_hit && word_parity != s4_parity;
 
-  assign alloc = s4_lookup && (!s4_hit || data_error);
   assign push_write = (s4_lookup && s4_hit) || s4_answer;
   assign push = (s4_lookup && s4_hit && !data_error) || s4_answer;
-  assign push_data = s4_answer ? fill_answer_data : {data_rdata[1], data_rdata[0]};
+  assign sram_data = {data_rdata[1], data_rdata[0]};
+
+  always_comb begin
+    push_data = sram_data & {256{s4_pick[0]}};
+    for (int k = 0; k < 4; k++) begin
+      push_data = push_data | (fill_half_lines[k] & {256{s4_pick[k+1]}});
+    end
+  end
 
   // victim: a data parity error evicts its own way, a tag miss takes an unclaimed way
   logic [3:0] unclaimed;
@@ -657,7 +710,7 @@ module icache_bank #(
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(s3_lookup && (clean_match & (clean_match - 4'd1)) != 4'd0));
-      assert (!(alloc && !s4_hit && !s4_match && unclaimed == 4'd0));
+      assert (!(s4_lookup && !s4_hit && !s4_match && unclaimed == 4'd0));
       assert (!(cmd_valid && command_slot));
     end
   end

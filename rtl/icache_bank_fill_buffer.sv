@@ -8,9 +8,7 @@ module icache_bank_fill_buffer (
   input  logic         write_line,
   input  logic         write_half,
   output logic [255:0] write_data,
-  input  logic         answer_line,
-  input  logic         answer_half,
-  output logic [255:0] answer_data,
+  output logic [3:0][255:0] half_lines,
   input  logic         parity_line,
   output logic [7:0]   parity
 );
@@ -52,7 +50,7 @@ module icache_bank_fill_buffer (
   end
 
   assign write_data = data[{write_line, write_half}];
-  assign answer_data = data[{answer_line, answer_half}];
+  assign half_lines = data;
   assign parity = {word_parity[{parity_line, 1'b1}], word_parity[{parity_line, 1'b0}]};
 
 endmodule

@@ -101,7 +101,7 @@ module icache_bank_ret_queue #(
       if (!rst_n) begin
         valid[i] <= 1'b0;
       end else begin
-        valid[i] <= CW'(i) < kept + CW'(push);
+        valid[i] <= CW'(i) < kept || (push && CW'(i) == kept);
       end
     end
   end

@@ -24,7 +24,9 @@ module icache_bank_tracker (
   input  logic [1:0]  s4_entry,
   output logic        s4_match,
   output logic [3:0]  claimed,
-  input  logic        alloc,
+  input  logic        alloc_clean,
+  input  logic        alloc_checked,
+  input  logic        data_error,
   input  logic [1:0]  alloc_way,
 
   output logic        answer_valid,
@@ -99,8 +101,11 @@ module icache_bank_tracker (
   logic [2:0]             free_count;
   logic [1:0]             new_entries;
   logic [1:0]             free_entry;
+  logic                   alloc;
   logic                   joining;
   logic                   creating;
+  logic                   join_clean;
+  logic                   join_checked;
   logic                   join_ready;
   logic                   create_ready;
   logic [1:0]             join_entry;
@@ -190,6 +195,11 @@ module icache_bank_tracker (
     end
   end
 
+  // the data parity check settles last, so the valid and waiter bits are prepared both ways
+  // (a miss, or a hit that may fail the check) and data_error is the final select
+  assign join_clean = alloc_clean && s4_match;
+  assign join_checked = alloc_checked && s4_match;
+  assign alloc = alloc_clean || (alloc_checked && data_error);
   assign joining = alloc && s4_match;
   assign creating = alloc && !s4_match;
 
@@ -332,44 +342,51 @@ module icache_bank_tracker (
 
   // entry state
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic create_here;
+    logic create_clean;
+    logic create_checked;
     logic create_load;
     logic entry_clk;
+    entry_state_t state_kept;
 
-    assign create_here = creating && free_entry == 2'(e);
+    assign create_clean = alloc_clean && !s4_match && free_entry == 2'(e);
+    assign create_checked = alloc_checked && !s4_match && free_entry == 2'(e);
     assign create_load = create_ready && free_entry == 2'(e);
 
     // a lookup that hits the new line with a data parity error can still join in the last cycle
     assign retire[e] = valid[e] && state[e] == WRITTEN && tag_written[e] && !(|waiting[e])
                        && !(s3_answer && s3_entry == 2'(e)) && !(s4_answer && s4_entry == 2'(e))
-                       && !(s4_lookup && match_s4[e]);
+                       && !(s4_lookup && early_s4[e]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[e] <= 1'b0;
-      end else if (create_here) begin
-        valid[e] <= 1'b1;
-      end else if (retire[e]) begin
-        valid[e] <= 1'b0;
+      end else begin
+        valid[e] <= create_clean || (valid[e] && !retire[e]) || (create_checked && data_error);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (create_here) begin
-        state[e] <= REQUEST;
-      end else if (miss_accept && miss_entry == 2'(e)) begin
-        state[e] <= WAIT_FILL;
+    always_comb begin
+      if (miss_accept && miss_entry == 2'(e)) begin
+        state_kept = WAIT_FILL;
       end else if (beat_valid && fill_entry == 2'(e) && fill_last) begin
-        state[e] <= FILLED;
+        state_kept = FILLED;
       end else if (!write_valid && filled_pending && filled_entry == 2'(e)) begin
-        state[e] <= WRITING;
+        state_kept = WRITING;
       end else if (write_grant && write_entry == 2'(e) && write_step == 2'd3) begin
-        state[e] <= WRITTEN;
+        state_kept = WRITTEN;
+      end else begin
+        state_kept = state[e];
       end
     end
 
+    // a free entry's state is never read, so it is set for every lookup that could allocate here,
+    // before the data parity check has decided
     always_ff @(posedge clk) begin
-      if (create_here) begin
+      state[e] <= create_load ? REQUEST : state_kept;
+    end
+
+    always_ff @(posedge clk) begin
+      if (create_load) begin
         tag_written[e] <= 1'b0;
       end else if (s4_tag_written && s4_entry == 2'(e)) begin
         tag_written[e] <= 1'b1;
@@ -407,25 +424,28 @@ module icache_bank_tracker (
     assign parity[e] = stored_parity;
 
     for (genvar k = 0; k < WAITERS; k++) begin : g_waiter
-      logic load;
+      logic load_clean;
+      logic load_checked;
       logic early_load;
       logic waiter_clk;
 
       if (k == 0) begin : g_first
-        assign load = create_here || (joining && join_entry == 2'(e) && join_slot == 2'(k));
+        assign load_clean = create_clean || (join_clean && join_entry == 2'(e) && join_slot == 2'(k));
+        assign load_checked = create_checked || (join_checked && join_entry == 2'(e) && join_slot == 2'(k));
         assign early_load = create_load || (join_ready && join_entry == 2'(e) && join_slot == 2'(k));
       end else begin : g_rest
-        assign load = joining && join_entry == 2'(e) && join_slot == 2'(k);
+        assign load_clean = join_clean && join_entry == 2'(e) && join_slot == 2'(k);
+        assign load_checked = join_checked && join_entry == 2'(e) && join_slot == 2'(k);
         assign early_load = join_ready && join_entry == 2'(e) && join_slot == 2'(k);
       end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           waiting[e][k] <= 1'b0;
-        end else if (load) begin
-          waiting[e][k] <= 1'b1;
-        end else if (answer_grant && answer_entry == 2'(e) && answer_slot == 2'(k)) begin
-          waiting[e][k] <= 1'b0;
+        end else begin
+          waiting[e][k] <= load_clean
+                           || (waiting[e][k] && !(answer_grant && answer_entry == 2'(e) && answer_slot == 2'(k)))
+                           || (load_checked && data_error);
         end
       end
 

@@ -133,49 +133,88 @@ module icache_l2_port (
     end
   end
 
-  // outstanding misses, by id
-  assign fill_known = outstanding[l2_fill_id];
-  assign fill_take = l2_fill_valid & fill_known;
+  // fill port register, with no logic ahead of it
+  logic         port_valid;
+  logic [3:0]   port_id;
+  logic         port_last;
+  logic [255:0] port_data;
+  logic         port_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= l2_fill_valid;
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (l2_fill_valid),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_id <= l2_fill_id;
+    port_last <= l2_fill_last;
+    port_data <= l2_fill_data;
+  end
+
+  // outstanding misses, by id. A transfer is recorded one edge later, which is still before its
+  // first fill beat can leave the port register, and l2_req_id holds until then.
+  logic req_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_sent <= 1'b0;
+    end else begin
+      req_sent <= l2_req_valid & l2_req_ready;
+    end
+  end
+
+  assign fill_known = outstanding[port_id];
+  assign fill_take = port_valid & fill_known;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 16'd0;
     end else begin
       for (int i = 0; i < 16; i++) begin
-        if (l2_req_valid && l2_req_ready && l2_req_id == 4'(i)) begin
+        if (req_sent && l2_req_id == 4'(i)) begin
           outstanding[i] <= 1'b1;
-        end else if (l2_fill_valid && l2_fill_last && l2_fill_id == 4'(i)) begin
+        end else if (port_valid && port_last && port_id == 4'(i)) begin
           outstanding[i] <= 1'b0;
         end
       end
     end
   end
 
-  // fill register and router
+  // fill register and bank decode
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 4'd0;
       fill_drop <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        fill_valid[b] <= fill_take & (l2_fill_id[3:2] == 2'(b));
+        fill_valid[b] <= fill_take & (port_id[3:2] == 2'(b));
       end
-      fill_drop <= l2_fill_valid & !fill_known;
+      fill_drop <= port_valid & !fill_known;
     end
   end
 
   // dropped beats load the data too, which keeps the outstanding lookup off the gate enable
   clock_gate u_fill_gate (
     .clk       (clk),
-    .enable    (l2_fill_valid),
+    .enable    (port_valid),
     .scan_en   (scan_en),
     .gated_clk (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_entry <= l2_fill_id[1:0];
-    fill_last <= l2_fill_last;
-    fill_data <= l2_fill_data;
+    fill_entry <= port_id[1:0];
+    fill_last <= port_last;
+    fill_data <= port_data;
   end
 
   always_ff @(posedge clk) begin

@@ -67,6 +67,7 @@ module icache_regs (
   logic                   armed;
   logic                   start;
   logic                   execute;
+  logic                   respond;
   logic                   held_clk;
   logic [11:2]            held_addr;
   logic                   held_write;
@@ -80,8 +81,14 @@ module icache_regs (
   logic [31:0]            read_value;
   logic                   read_clk;
   logic [3:0]             patch_select;
+  logic [15:0]            select_onehot;
   logic                   inactive_slot;
+  logic                   select_clk;
   logic [41:0]            selected_line;
+  logic                   selected_valid;
+  logic [1:0]             selected_client;
+  logic [15:0]            selected_wave;
+  logic [15:0]            selected_mask;
   logic [15:0]            patch_active;
   logic [15:0]            inactive_valid;
   logic [15:0][1:0]       inactive_client;
@@ -128,14 +135,16 @@ module icache_regs (
     end
   end
 
-  assign start = request_seen & armed & !access_ack & !execute & !patch_writing;
+  assign start = request_seen & armed & !access_ack & !execute & !respond & !patch_writing;
 
   // the access is copied into this domain first, so every decode below starts from a local register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       execute <= 1'b0;
+      respond <= 1'b0;
     end else begin
       execute <= start;
+      respond <= execute & !patch_data_write;
     end
   end
 
@@ -152,10 +161,33 @@ module icache_regs (
     held_wdata <= access_wdata;
   end
 
-  // decode and read mux
+  // the selected entry's inactive copy is read in the execute cycle and the read mux in the next,
+  // because the entries are spread over the spine and the select fans out to all of them
   assign inactive_slot = !patch_active[patch_select];
-  assign selected_line = inactive_line[patch_select];
 
+  clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (execute),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  logic [76:0] selected_fields;
+
+  always_comb begin
+    selected_fields = '0;
+    for (int e = 0; e < 16; e++) begin
+      selected_fields = selected_fields
+                      | ({inactive_line[e], inactive_valid[e], inactive_client[e], inactive_wave[e], inactive_mask[e]}
+                         & {77{select_onehot[e]}});
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    {selected_line, selected_valid, selected_client, selected_wave, selected_mask} <= selected_fields;
+  end
+
+  // decode and read mux
   always_comb begin
     mapped = 1'b1;
     guarded = 1'b0;
@@ -200,11 +232,11 @@ module icache_regs (
         guarded = 1'b1;
       end
       PATCH_MATCH: begin
-        read_value = {inactive_valid[patch_select], 13'd0, inactive_client[patch_select], inactive_wave[patch_select]};
+        read_value = {selected_valid, 13'd0, selected_client, selected_wave};
         guarded = 1'b1;
       end
       PATCH_MASK: begin
-        read_value = {16'd0, inactive_mask[patch_select]};
+        read_value = {16'd0, selected_mask};
         guarded = 1'b1;
       end
       PATCH_DATA: begin
@@ -253,7 +285,7 @@ module icache_regs (
     end else begin
       if (!request_seen) begin
         access_ack <= 1'b0;
-      end else if ((execute && !patch_data_write) || (patch_writing && sram_write_done)) begin
+      end else if (respond || (patch_writing && sram_write_done)) begin
         access_ack <= 1'b1;
       end
       if (execute) begin
@@ -264,7 +296,7 @@ module icache_regs (
 
   clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (execute),
+    .enable    (respond),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
@@ -278,16 +310,18 @@ module icache_regs (
     if (!rst_n) begin
       command_error <= 1'b0;
       patch_select <= 4'd0;
+      select_onehot <= 16'd1;
       shadow_enable <= 1'b0;
       overlay_enable <= 1'b0;
     end else begin
       if (execute && held_write && held_addr == CMD && refused) begin
         command_error <= 1'b1;
-      end else if (execute && !held_write && held_addr == STATUS) begin
+      end else if (respond && !held_write && held_addr == STATUS) begin
         command_error <= 1'b0;
       end
       if (write_ok && held_addr == PATCH_SEL) begin
         patch_select <= held_wdata[3:0];
+        select_onehot <= 16'd1 << held_wdata[3:0];
       end
       if (write_ok && held_addr == OVL_CTRL) begin
         shadow_enable <= held_wdata[0];
@@ -400,7 +434,7 @@ module icache_regs (
     logic        valid;
 
     assign commit = patch_commit & (patch_commit_entry == 4'(e));
-    assign selected = write_ok & (patch_select == 4'(e));
+    assign selected = write_ok & select_onehot[e];
 
     clock_gate u_active_gate (
       .clk       (clk),

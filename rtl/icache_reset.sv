@@ -10,7 +10,8 @@ module icache_reset (
   output logic cache_up
 );
 
-  logic bank_stage;
+  logic bank_stage1;
+  logic bank_stage2;
 
   reset_sync u_cache_sync (
     .clk       (clk),
@@ -26,11 +27,19 @@ module icache_reset (
     .rst_n     (fabric_rst_n)
   );
 
-  // two registered stages carry the cache reset along the strip to the banks
-  always_ff @(posedge clk) begin
-    bank_stage <= cache_rst_n;
-    bank_rst_n <= bank_stage;
+  // two registered stages carry the cache reset along the strip to the banks. They are cleared
+  // straight from the reset port as well, so a bank is never clocked while the top is held in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_stage1 <= 1'b0;
+      bank_stage2 <= 1'b0;
+    end else begin
+      bank_stage1 <= cache_rst_n;
+      bank_stage2 <= bank_stage1;
+    end
   end
+
+  assign bank_rst_n = test_mode ? rst_n : bank_stage2;
 
   // the fabric side answers ERROR while the cache domain is in reset
   sync_bit u_cache_up_sync (

@@ -36,7 +36,8 @@ module icache_sequencer (
   typedef enum logic [1:0] {
     IDLE,
     DRAIN,
-    WAIT
+    WAIT,
+    COMMIT
   } state_t;
 
   state_t          state;
@@ -50,6 +51,7 @@ module icache_sequencer (
   logic            write_left;
   logic [3:0]      banks_left_next;
   logic            write_left_next;
+  logic            complete;
   logic            finish;
   logic            busy_next;
 
@@ -87,8 +89,8 @@ module icache_sequencer (
   assign launch = (state == DRAIN) & drained;
   assign banks_left_next = banks_left & ~bank_cmd_done;
   assign write_left_next = write_left & !overlay_write_done;
-  assign finish = (launch & ((op == PATCH_COMMIT) | (op == OVERLAY_CONTROL)))
-                | ((state == WAIT) & (banks_left_next == 4'd0) & !write_left_next);
+  assign complete = (state == WAIT) & (banks_left_next == 4'd0) & !write_left_next;
+  assign finish = state == COMMIT;
   assign busy = state != IDLE;
   assign busy_next = cmd_start | (busy & !finish);
   assign port_open_next = (bank_init_done == 4'b1111) & !busy_next;
@@ -129,21 +131,25 @@ module icache_sequencer (
                 state <= WAIT;
               end
               default: begin
-                state <= IDLE;
+                state <= COMMIT;
               end
             endcase
           end
         end
-        default: begin
-          if (finish) begin
-            state <= IDLE;
+        WAIT: begin
+          if (complete) begin
+            state <= COMMIT;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
   end
 
-  // register changes land on the edge that ends the command, before any held fetch can leave ingress
+  // register changes land on the edge that ends the command, before any held fetch can leave ingress.
+  // The extra commit cycle keeps the drain and bank status logic off the patch clock-gate enables.
   assign patch_commit = finish & (op == PATCH_COMMIT);
   assign overlay_activate = finish & ((op == OVERLAY_UPDATE) | (op == OVERLAY_CONTROL));
   assign overlay_write_start = launch & (op == OVERLAY_UPDATE);
