@@ -382,7 +382,7 @@ module icache_bank_tracker (
     // a free entry's state is never read, so it is set for every lookup that could allocate here,
     // before the data parity check has decided
     always_ff @(posedge clk) begin
-      state[e] <= create_load ? REQUEST : state_kept;
+      state[e] <= entry_state_t'(create_load ? REQUEST : state_kept);
     end
 
     always_ff @(posedge clk) begin

@@ -341,8 +341,9 @@ if {$level eq "icache_bank"} {
   set south_data [lrange [ports_matching ret_data*] 0 127]
   check_pins "north, spine end" [concat $north_data [ports_matching {req_* cmd_* inject_* rst_n scan_*}]] N M5 $column_lo $centre
   check_pins "north, L2 end" [ports_matching {fill_*}] N M5 $centre $column_hi
-  check_pins south [concat $south_data [ports_matching {ret_head* ret_next* ret_wave* ret_tag* ret_set* ret_half ret_pop miss_*}]] \
-    S M5 $column_lo $column_hi
+  check_pins "south, spine end" [concat $south_data [ports_matching {ret_head* ret_next* ret_wave* ret_tag* ret_set* ret_half ret_pop}]] \
+    S M5 $column_lo $centre
+  check_pins "south, L2 end" [ports_matching {miss_*}] S M5 $centre $column_hi
   check_pins clock [ports_matching clk] N M5 [expr {$centre - 0.5}] [expr {$centre + 0.5}]
 } else {
   # banks in a row between equal bands, mirrored west of the spine, channels of at most 10 um
@@ -361,20 +362,28 @@ if {$level eq "icache_bank"} {
   verdict channels [expr {$ordered && $channel_01 <= 10.0 && $channel_23 <= 10.0}] \
     [format "banks west to east, channels %.2f and %.2f um" $channel_01 $channel_23]
   set band [tcl::mathfunc::min {*}$bands]
-  verdict bands [expr {$band >= 7.0 - 0.01 && [tcl::mathfunc::max {*}$bands] - $band < 0.01}] [format "%.2f um above and below every bank" $band]
+  verdict bands [expr {$band >= 8.9 - 0.01 && [tcl::mathfunc::max {*}$bands] - $band < 0.01}] [format "%.2f um above and below every bank (at least 8.9)" $band]
 
-  # spine memories between the inner banks, pins toward the spine centre, channels of at most 10 um
+  # spine memories in one row between the inner banks and the bands, pins toward the spine centre
   set spine_x0 [lindex $edges 3]
   set spine_x1 [lindex $edges 4]
   set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
+  lassign [box_um [[lindex $banks 0] getBBox]] - bank_y0 - bank_y1
   foreach memory $memories {
     lassign [box_um [$memory getBBox]] x0 y0 x1 y1
     set orient [$memory getOrient]
     set pins_x [expr {$orient eq "MY" ? $x1 : $x0}]
     set back_x [expr {$orient eq "MY" ? $x0 : $x1}]
-    set gap [expr {min(abs($back_x - $spine_x0), abs($back_x - $spine_x1))}]
-    verdict "orientation [$memory getName]" [expr {abs($pins_x - $spine_centre) < abs($back_x - $spine_centre) && $gap <= 10.0}] \
-      [format "%s, pins toward the spine centre, %.2f um from the nearest bank" $orient $gap]
+    set inside [expr {$x0 >= $spine_x0 && $x1 <= $spine_x1 && $y0 >= $bank_y0 && $y1 <= $bank_y1}]
+    set stacked 0
+    foreach other $memories {
+      lassign [box_um [$other getBBox]] ox0 - ox1 -
+      if {$other ne $memory && $ox0 < $x1 && $ox1 > $x0} {
+        incr stacked
+      }
+    }
+    verdict "orientation [$memory getName]" [expr {abs($pins_x - $spine_centre) < abs($back_x - $spine_centre) && $inside && $stacked == 0}] \
+      [format "%s, pins toward the spine centre, inside the spine clear of the bands, %d memories above or below" $orient $stacked]
   }
 
   check_pins "client 0" [ports_matching {cl0_*}] N {M5} $spine_x0 $spine_centre
@@ -408,13 +417,25 @@ if {$level eq "icache_bank"} {
     }
   }
 
-  # track budget over each bank: horizontal tracks left after supply wires and the router's adjustment
+  # track budget over each bank and each spine memory: horizontal tracks left after supply wires and the
+  # router's adjustment, where only M6 passes over a bank or a memory
   set adjustment [flow_setting route_adjustment]
-  set horizontal {M2 M4 M6}
-  foreach bank $banks {
-    lassign [box_um [$bank getBBox]] x0 y0 x1 y1
+  set crossings {}
+  foreach macro [concat $banks $memories] {
+    lassign [box_um [$macro getBBox]] x0 - x1 -
+    set walls {}
+    foreach other [concat $banks $memories] {
+      lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+      if {$ox0 < $x1 && $ox1 > $x0} {
+        lappend walls [list $oy0 $oy1]
+      }
+    }
+    lappend crossings [list [$macro getName] $x0 $x1 $walls]
+  }
+  foreach crossing $crossings {
+    lassign $crossing name x0 x1 walls
     set tracks 0
-    foreach layer_name $horizontal {
+    foreach layer_name {M2 M4 M6} {
       set layer [$tech findLayer $layer_name]
       set blocked {}
       foreach shape $supply_shapes {
@@ -423,10 +444,12 @@ if {$level eq "icache_bank"} {
           lappend blocked [list [expr {$sy0 - 0.03}] [expr {$sy1 + 0.03}]]
         }
       }
+      if {$layer_name ne "M6"} {
+        set blocked [concat $blocked $walls]
+      }
       foreach origin [[$block findTrackGrid $layer] getGridY] {
         set y [um $origin]
-        set over_bank [expr {$y > $y0 && $y < $y1}]
-        if {$y < $core_y0 || $y > $core_y1 || ($over_bank && $layer_name ne "M6")} {
+        if {$y < $core_y0 || $y > $core_y1} {
           continue
         }
         set free 1
@@ -441,20 +464,20 @@ if {$level eq "icache_bank"} {
     }
     set left [expr {$tracks * (1.0 - $adjustment)}]
 
-    # wires across the worst of eleven cut lines over the bank
+    # wires across the worst of eleven cut lines
     set worst 0
     for {set step 0} {$step <= 10} {incr step} {
       set cut [expr {$x0 + $step * ($x1 - $x0) / 10.0}]
-      set crossing 0
+      set crossing_wires 0
       foreach span $spans {
         if {[lindex $span 0] < $cut && [lindex $span 1] > $cut} {
-          incr crossing
+          incr crossing_wires
         }
       }
-      set worst [expr {max($worst, $crossing)}]
+      set worst [expr {max($worst, $crossing_wires)}]
     }
     set share [expr {100.0 * $worst / $left}]
-    verdict "tracks over [$bank getName]" [expr {$share < 75.0}] \
+    verdict "tracks over $name" [expr {$share < 75.0}] \
       [format "%d wires on %d tracks, %.0f left after the %.2f adjustment, %.0f%% used (limit 75%%)" $worst $tracks $left $adjustment $share]
   }
 }
