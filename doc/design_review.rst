@@ -2,11 +2,13 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before design work
-began, and a second round of review found five more faults. Every row below is
-a fault shown with a concrete failing case. Each was fixed in the plan or in
-the specification, and the last column names the bench run (``+test=NAME`` of
-the top-level testbench), the protocol models (``make model``) or the layout
-run that covers it.
+began, and a second round of review found five more faults. The protocol
+models then found three faults in the plan, which changed the bank's
+architecture and were reviewed in the same way. Every row below is a fault
+shown with a concrete failing case. Each was fixed in the plan or in the
+specification, and the last column names the bench run (``+test=NAME`` of the
+top-level testbench), the protocol models (``make model``) or the layout run
+that covers it, with its state where it has not yet run.
 
 Review of the plan
 ------------------
@@ -116,7 +118,9 @@ Review of the plan
        a 7 um band along each long edge. The specification keeps a track
        budget for each crossing under 75%.
      - The top's global route without overflow and its congestion map, in
-       ``make signoff``
+       ``make signoff``. The first placement overflowed and used 82% of the
+       tracks over ``u_bank1`` and 77% over ``u_bank2`` (first placement,
+       runs/place-01-first.rst), so this row is open
    * - 11
      - Port registers on both sides of each partition crossing push the
        return to E9 and the client's sample to E10.
@@ -131,7 +135,7 @@ Review of the plan
      - The pop from the top's grant register feeds the bank's issue rule in
        the same cycle, under its own port budget.
      - ``+test=workload`` (``FIGURE hit_bytes_per_cycle``, 136 GB/s), and a
-       recorded run at ``RQ_DEPTH`` = 2
+       recorded run at ``RQ_DEPTH`` = 2, which is not yet recorded
    * - 13
      - The 260 ps bank latency is mostly buffer delay, which falls to about
        0.55 of its SS value at FF while the wire RC does not. One declared
@@ -167,7 +171,9 @@ Second review
        issued fetch owns a slot and the return crossbar needs no credit
        check. Client ready does not depend on credits.
      - ``+test=random`` (credit starvation of one client while the others
-       stream), ``+test=workload``
+       stream), ``+test=workload``, ``+test=commands`` (client 0 stops
+       returning credits with its buffer full and one more fetch in ingress,
+       a patch commit completes and the other clients are still served)
    * - S2
      - Software writes a patch commit for entry 3 and, while the commit
        drains behind a miss, starts writing PATCH_LINE_LO for its next patch.
@@ -178,7 +184,8 @@ Second review
      - While a command is pending or running, writes to the overlay, patch
        and staging registers get an ERROR response and change nothing. The
        command captures its own operands when it is taken.
-     - ``+test=commands``
+     - ``+test=commands`` (guarded writes while a command is pending answer
+       ERROR)
    * - S3
      - Return order and identity. Client 0 fetches A, a miss, then B, a hit
        in another bank, with the same wave. B returns first, and a return
@@ -199,14 +206,70 @@ Second review
        (``at_mean_arrival``, the mean clock arrival at the registers). The
        integration notes require the cores and the L2 to clock their port
        registers with the same arrival.
-     - Port budgets and port-register skew in the sign-off timing at SS and
-       FF, in ``make signoff``
+     - Both SDCs apply the port delays against ``at_mean_arrival``, and the
+       integration notes state the requirement. Port budgets and
+       port-register skew in the sign-off timing at SS and FF, in ``make
+       signoff``, not yet run because the top has no clock tree
    * - S5
      - The top's IR-drop check sees only the top's own cells and its three
        SRAMs (21 mW). Each bank draws its 20 mW of SRAMs and its logic
        through the top's M8 and M9 mesh and via stacks, so the top's 2% share
        is judged on a fraction of its real current.
      - high
-     - The top's IR-drop analysis adds each bank's load (20 mW of SRAMs plus
-       its measured cell and clock power) at the bank's supply connections.
-     - The top's static IR drop with the bank loads, in ``make signoff``
+     - The top's IR-drop analysis takes each bank's own sign-off power (its
+       20 mW of SRAMs with its cells and clock) as its load at the bank's
+       supply pins. That is the sign-off command's default for a hardened
+       block, so the top's configuration names no figure for the bank.
+     - The top's static IR drop with the bank loads, in ``make signoff``,
+       not yet run because the top is not routed
+
+Faults found by the protocol models
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Five fetches of one missing line reach a bank on five consecutive
+       cycles. The head is admitted against the entry's waiter count as it
+       stands, which leaves out the fetches at E3 and E4, so the fifth is
+       admitted seeing two waiters and becomes the fifth waiter of an entry
+       that holds four.
+     - high
+     - The head's admission counts every lookup at E3 and E4 that can still
+       miss, as a waiter of the head's entry or as a new entry.
+     - ``make model`` (``ADMIT_IN_FLIGHT``), ``+test=collisions`` (five
+       fetches of one missing line on five consecutive cycles, from four
+       clients and from one)
+   * - M2
+     - Entry e for line X retires in the cycle in which a fetch of X matches
+       it at the head. The fetch hits with a data parity error at E4 and
+       joins the entry it carried, which is free by then, so the fetch is
+       never returned.
+     - high
+     - An entry retires only after its valid tag write has passed E4, with
+       no waiters, no answer in flight and no lookup of its line at E4.
+       Comparing the line with the tracker again at E4 also removes the
+       fault, and the model passes with either.
+     - ``make model`` (``RETIRE_GUARD``, ``pipeline_fresh_match``),
+       ``+test=parity`` (a fetch of half 0 of a line with an injected data
+       error, sent at a different cycle around its entry's retirement in
+       each round)
+   * - M3
+     - Line Y has a data parity error and is the pseudo-LRU way of its set,
+       so a miss on line Z claims that way. A fetch of Y then finds the
+       error, but the errored way is its only allowed victim and a claimed
+       way may never be one.
+     - medium
+     - The errored way is taken even when claimed. Fill write sequences run
+       one entry at a time and each invalidates its victim first, so the
+       later fill replaces the earlier one.
+     - ``make model`` (cover "data error on a claimed way"),
+       ``+test=parity`` (the errored way is the pseudo-LRU way and claimed by
+       a miss, and the L2 answers Y and then Z with a gap of 0 to 8 cycles)

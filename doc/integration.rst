@@ -18,10 +18,10 @@ Outline and layers
 
    * - Item
      - Planned
-     - Delivered
+     - First floorplan
    * - Die
      - 590 x 114 um
-     - to be entered
+     - 606.528 x 114.750 um
    * - Signal layers
      - M1 to M7
      -
@@ -29,8 +29,10 @@ Outline and layers
      - M8 and M9
      -
 
-The chip must not route over the strip on M1 to M9. Its supply comes from
-bumps directly above it (see Power).
+The die in the table comes from the first floorplan (first placement,
+runs/place-01-first.rst) and may change until the layout is signed off. The
+chip must not route over the strip on M1 to M9. Its supply comes from bumps
+directly above it (see Power).
 
 Clocking
 --------
@@ -41,10 +43,12 @@ hold uncertainty for jitter and the source's skew. In scan shift both clocks
 run at 10 ns.
 
 The client and L2 port budgets count from the mean arrival of ``clk`` at the
-strip's registers, which the strip declares for each corner. The cores'
-fetch interfaces and the L2's port registers must be clocked with the same
-arrival, within 25 ps at each corner. Any larger difference is taken from the
-neighbour's own share of the period, never from the strip's.
+strip's registers, which the strip declares for each corner. The strip's
+constraints apply every port delay against that arrival
+(``at_mean_arrival`` in the SDC), not against the ideal clock at the port.
+The cores' fetch interfaces and the L2's port registers must be clocked with
+the same arrival, within 25 ps at each corner. Any larger difference is taken
+from the neighbour's own share of the period, never from the strip's.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +168,23 @@ reset synchronizers follow the raw reset ports. Every chain inverts the shifted
 data, because ASAP7's scan flip-flops have only an inverted output. In
 functional operation both controls must be held at 0.
 
-The chain lengths will be entered here once the chains are stitched.
+The chains are stitched by placement, so their lengths are fixed only with
+the delivered netlist. The first placement gave these lengths (first
+placement, runs/place-01-first.rst). Its bank netlist held one scan flip-flop
+fewer than the current one, so the bank chains will change by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Chains
+     - Flip-flops each
+   * - 4b to 4b+3, through bank *b*
+     - 932, 932, 932, 931
+   * - 16 to 19
+     - 1,969
+   * - 20
+     - 88
 
 Power
 -----
@@ -173,6 +193,9 @@ The strip has one supply pair, 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
 The chip must place each rail's bumps at a 50 um pitch over the strip, each on
 a 16 um pad joined to the strip's M9 straps. The strip's static IR drop is
 held to 3% of the supply, 2% in the top's mesh and 1% in each bank's grid.
+The top's share is checked with every bank's own power drawn at the bank's
+supply pins, so the current of the whole strip passes through the top's mesh
+in that check. It has not been run yet, because the top is not routed.
 
 The SRAM power below is assumed, not measured, and rests on the abstract
 SRAM views.
@@ -198,8 +221,8 @@ SRAM views.
      - to be entered
      - to be entered
 
-The cell and clock power is measured on the final netlists with the activity
-of the sustained bank-disjoint hit workload of the testbench.
+The cell and clock power will be measured on the routed netlists with the
+activity of the sustained bank-disjoint hit workload of the testbench.
 
 Hand-off views
 --------------

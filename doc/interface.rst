@@ -242,7 +242,9 @@ Miss requests
 A miss request is transferred at an edge with ``l2_req_valid`` and
 ``l2_req_ready`` both high. Once raised, ``l2_req_valid`` stays high and the
 request's fields stay unchanged until the transfer, unless the cache domain is
-reset. The bank in ``l2_req_id[3:2]`` always equals address bits 7:6, which are
+reset. After each transfer ``l2_req_valid`` is low for at least one cycle, so
+at most one request is transferred in any two cycles. The bank in
+``l2_req_id[3:2]`` always equals address bits 7:6, which are
 ``l2_req_addr[1:0]``.
 
 A request is outstanding from its transfer until beat 1 of its fill has been
@@ -511,10 +513,12 @@ next command. A command is carried out in this order:
    returned at its client port and every bank has no miss outstanding and no
    fill in progress. A command written before init done also waits for init
    done.
-3. The change is made. Invalidate all takes one walk of the 32 sets, and the
-   other commands take a few cycles.
-4. *Command busy* falls, and the ready ports and the ingress buffers are
-   released at the same edge.
+3. The change is made in the banks or the overlay SRAM. Invalidate all takes
+   one walk of the 32 sets, invalidate line and overlay update take a few
+   cycles, and patch commit and overlay control have nothing to do here.
+4. Then, at a single edge, a patch commit or the overlay activation takes
+   effect, *command busy* falls, and the ready ports and the ingress buffers
+   are released.
 
 Neither invalidate changes the overlay or the patch entries, and neither patch
 nor overlay commands change the banks.
@@ -554,8 +558,10 @@ From the first ``clk`` edge after ``rst_n`` falls, ``clN_req_ready``,
 ``clN_ret_valid`` and ``l2_req_valid`` are low. After ``rst_n`` rises, the
 reset is released through a two-flop synchronizer, reaches the banks through
 two registered stages, and each bank then clears its tags in 32 cycles.
-``clN_req_ready`` rises within 48 ``clk`` cycles after ``rst_n`` rises, and
-the first fetch is transferred at the first edge at which ready is high.
+``clN_req_ready`` rises at the 38th ``clk`` edge after ``rst_n`` rises, or at
+the 39th when the synchronizer's first stage goes metastable, and in any case
+within 48 ``clk`` cycles. The first fetch is transferred at the first edge at
+which ready is high.
 
 The fabric side follows the cache-domain reset through its own synchronizer.
 An access whose address phase is taken while ``rst_n`` is low, or at the first
@@ -715,7 +721,9 @@ the bank's issue rule in the same cycle.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, from the top's second reset stage
+     - Synchronous reset, active low, from the top's second reset stage. It
+       falls as soon as the top's ``rst_n`` is asserted and rises two cycles
+       after the top leaves reset
    * - ``scan_en``
      - in
      - 1
@@ -909,7 +917,9 @@ with the entry in ``fill_entry``. The bank takes every beat.
 The top raises ``cmd_valid`` for one cycle, only while the bank is idle and
 every fetch issued to it has returned, and only to the bank that holds the line
 for an invalidate line. The bank answers with one ``cmd_done`` pulse. It
-accepts no request between the two, and the top sends none.
+accepts no request between the two, and the top sends none. The top registers
+``cmd_done``, ``bank_idle`` and ``init_done`` before it uses them, so it acts
+on each one cycle after the bank drives it.
 
 ``inject_tag`` and ``inject_data`` arm the bank as ERR_INJECT describes.
 ``err_tag`` and ``err_data`` pulse once for each lookup that finds an error.

@@ -130,10 +130,13 @@ Replacement is a 3-bit tree pseudo-LRU per set in flip-flops. Bit 0 selects
 the pair of ways and bits 1 and 2 the way within pair 0 and pair 1. A hit, or
 the allocation of a new miss, points the bits away from the way used. The
 update lands a cycle late and the victim is read from the bits a cycle early,
-to keep the tree off the victim path. The tag walk clears them. The victim of a miss is chosen from the ways that no pending
-miss of the same set has claimed, in this order: the lowest way with a tag
-parity error, the lowest invalid way, the pseudo-LRU way, the lowest remaining
-way. A line is never valid in two ways.
+to keep the tree off the victim path. The tag walk clears them.
+
+The victim of a tag miss is chosen from the ways that no pending miss of the
+same set has claimed, in this order: the lowest way with a tag parity error,
+the lowest invalid way, the pseudo-LRU way, the lowest remaining way. A data
+parity error takes its own way instead (see Parity). A line is never valid in
+two ways.
 
 Hit pipeline
 ------------
@@ -187,6 +190,11 @@ no contention.
      -
      - 420 ps outside budget
 
+The data SRAMs are read at E4 for every lookup, hit or miss, at the way that
+the compare selects (way 0 when nothing matches). Their enable comes from the
+issued lookup alone, to keep the tag compare off it, so a miss costs one data
+read.
+
 Each partition crossing is registered once, on the bank side. The bank
 captures requests in its request queue at E2, and drives returns from the
 head register of its return queue. Registering the top side as well would add
@@ -231,19 +239,46 @@ therefore share one entry and one L2 request. The head of the request queue
 is admitted only after counting the lookups at E3 and E4 (see Replay).
 
 A new entry asks for its line through the bank's miss request port. The bank
-raises ``miss_valid`` only while one of its two fill-buffer lines is free, and
-that line is reserved for the entry when the request is transferred. At most
-two lines per bank are therefore outstanding, and every fill beat can be taken
-as it arrives. In the east end each bank's request is held in a slot register,
-and a round-robin arbiter moves one slot at a time into the L2 request
-register, adding the bank to the identifier and the line address. The L2 port
-keeps one outstanding bit per identifier, set by the request's transfer and
-cleared by the taken beat 1.
+holds one request at a time, for the lowest entry that has not yet asked, and
+raises ``miss_valid`` only while one of its two fill-buffer lines is free. The
+lowest free line is reserved for the entry when the request is transferred.
+At most two lines per bank are therefore outstanding, and every fill beat can
+be taken as it arrives.
 
-Fill beats are registered in the east end and driven west on one fill bus,
-with a valid for each bank decoded from the identifier. A beat whose
-identifier has no outstanding bit set is dropped and counted. The bank writes
-each beat into the entry's fill-buffer line.
+In the east end each bank's request is held in a slot register, which also
+drives ``miss_ready`` from a register. A round-robin arbiter moves one slot at
+a time into the L2 request register, adding the bank to the identifier and the
+line address. That register is loaded only while it is empty, so at most one
+request leaves every two cycles, the rate at which the fill bus delivers
+lines. The L2 port keeps one outstanding bit per identifier. It is set at the
+edge after the request's transfer, which is still before the line's first beat
+can leave the port register, and cleared when a beat 1 with that identifier
+leaves the port register.
+
+Fill beats are taken into a port register in the east end with no logic ahead
+of it. The fill register behind it checks the outstanding bit, decodes the
+bank from the identifier and drives one fill bus west with a valid for each
+bank. Banks 2 and 3 take the bus directly, and banks 0 and 1 through a second
+register in the spine (``u_fill_spine``). Each bank registers the beat at its
+edge before any decode and then writes it into the entry's fill-buffer line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Beat taken at the L2 port at edge F
+     - ``u_bank2``, ``u_bank3``
+     - ``u_bank0``, ``u_bank1``
+   * - Bank's fill port register loaded
+     - F+2
+     - F+3
+   * - Fill-buffer line written
+     - F+3
+     - F+4
+
+A beat whose identifier has no outstanding bit set is dropped at the fill
+register and counted. A beat that arrives while the cache domain is in reset
+is ignored and not counted.
 
 Once beat 1 has arrived the entry is complete, and these steps follow, one
 entry at a time for the tag and data writes:
@@ -255,15 +290,18 @@ entry at a time for the tag and data writes:
 3. The two data SRAMs are written at half 0 and then at half 1.
 4. The tag is written valid, with the tag and data parity.
 
-The invalidating write comes before the first data write, so no lookup can
-pair a valid tag with another line's data. A lookup that read the victim's
-valid tag before step 2 reads its data in the next cycle, before step 3 can
-use the data SRAMs.
+Steps 2 to 4 take four issue slots, one for each tag or data write. No lookup
+issues from the request queue while a write sequence is in progress, but
+waiters' answers may take slots between its steps. The invalidating write
+comes before the first data write, so no lookup can pair a valid tag with
+another line's data. A lookup that read the victim's valid tag before step 2
+reads its data in the next cycle, before step 3 can use the data SRAMs.
 
-An entry retires once its tag is written, every waiter has been answered, and
-no lookup of its line is at E4. Until it retires it takes new waiters, which
-are answered from its fill-buffer line. A lookup whose tag read came before
-step 4 therefore joins the entry and never allocates a second one.
+An entry retires once its valid tag write has passed E4, every waiter has been
+answered, no answer from it is at E3 or E4, and no lookup of its line is at
+E4. Until it retires it takes new waiters, which are answered from its
+fill-buffer line. A lookup whose tag read came before step 4 therefore joins
+the entry and never allocates a second one.
 
 The tag SRAMs and the issue slot are shared in this order of priority: the tag
 walk, an invalidate-line command, the clearing of an errored way, a waiter's
@@ -273,16 +311,22 @@ Replay
 ------
 
 A lookup issues from the head of the request queue only when the tracker can
-take it whatever its outcome. The head may issue when it matches an entry
-whose waiter list, counting the matching lookups at E3 and E4, has a free
-slot, or when a free entry remains after counting one for each lookup at E3
-and E4 that matches no entry. Otherwise the head stays where it is and the
+take it whatever its outcome. Each lookup at E3 and E4 that matches no entry
+is counted as needing a free entry of its own. A head that matches an entry
+may issue when those lookups all find a free entry and the entry's waiter
+list, counting the lookups at E3 and E4 that match it, has a free slot. A head
+that matches no entry may issue when a free entry remains for it after those
+lookups. Otherwise the head stays where it is and the
 condition is evaluated again in the next cycle on the tracker's state at that
 time, so a change in the cycle of the replay is never missed. The counts for
 the lookups at E3 and E4 use the compares made a cycle earlier, which can hold
 the head back a cycle but never let it through early. A set whose four
 ways are all claimed has all four entries, so a further miss of that set also
 waits. Fetches behind the head in the same bank wait with it.
+
+The counts take every lookup at E3 and E4 as a possible miss, even one that
+will hit, so a head that would hit also waits while the tracker is full. This
+costs throughput only, never a wrong result.
 
 Parity
 ------
@@ -292,6 +336,9 @@ A way with a tag parity error never hits. The lookup is a miss only when no
 clean valid way matches, and the errored way is then its preferred victim
 unless a pending miss has claimed it. After a clean hit, or a miss that chose
 another victim, the errored way is written invalid at the next free tag slot.
+One such clearing write is held at a time. An error that a lookup finds while
+one is waiting is not recorded, and is cleared after a later lookup of the set
+finds it again.
 
 A hit checks the data parity of the four words of the half line it reads. A
 data parity error turns the hit into a miss whose victim is the errored way,
@@ -301,11 +348,11 @@ time and each fill invalidates its victim first, so the later fill simply
 replaces the earlier one. Only the fetched half is read and checked, so a
 data parity error is found only by a fetch of the half that holds it.
 
-Each lookup that finds a tag error raises ``err_tag`` once, and each hit with
-a data error raises ``err_data`` once. The top adds the pulses of the four
-banks into the saturating counters. ERR_INJECT arms one bank, whose next
-valid tag write then stores an inverted tag parity bit or an inverted data
-parity bit 0.
+Each lookup that finds a tag error raises ``err_tag`` once, in the cycle after
+E4, and each hit with a data error raises ``err_data`` once, in the cycle after
+E5. The top adds the pulses of the four banks into the saturating counters.
+ERR_INJECT arms one bank, whose next valid tag write then stores an inverted
+tag parity bit or an inverted data parity bit 0.
 
 Commands and invalidation
 -------------------------
@@ -315,16 +362,25 @@ interface*, section Commands. It captures the command's operands when the CMD
 write is taken, loads every client ready with 0 at that edge, and stops
 fetches leaving ingress. It counts, for each client, the fetches issued and
 not yet returned at the egress. It starts the command once every count is zero,
-every bank reports ``bank_idle`` and every bank has finished its tag walk.
+every bank reports ``bank_idle`` and every bank has finished its tag walk. The
+banks' ``bank_idle``, ``cmd_done`` and ``init_done`` are registered at the top
+before the sequencer and the ready logic use them, so the sequencer sees each a
+cycle after the bank drives it.
 
 Invalidate all pulses ``cmd_valid`` to the four banks, which each walk their 32
 sets. Invalidate line pulses only the bank that holds the line, which reads the
-set and then clears every valid way whose tag matches. Each bank answers with
-one ``cmd_done``. A patch commit swaps the entry's active copy on the edge that
-ends the command. An overlay update writes the staging register into its
-overlay block through the line-SRAM server, and the shadow base and enable
-become active on the edge that ends it, as they do for overlay control. The
-ready ports open at that same edge.
+set and then clears every valid way whose tag matches, whatever its parity.
+Each bank answers with one ``cmd_done`` in the cycle after its last tag write.
+An overlay update writes the staging register into its overlay block through
+the line-SRAM server. Patch commit and overlay control have no work in the
+banks or the SRAMs.
+
+Every command then spends one more cycle in a commit state. The patch commit
+(the entry's swap of active and inactive copy and slot) and the overlay
+activation (shadow base and enable made active) land on the edge that ends
+that cycle, which also ends the command and opens the ready ports. The commit
+cycle keeps the drain count and the bank status off the clock-gate enables of
+the patch entries.
 
 Top logic
 ---------
@@ -346,7 +402,11 @@ destinations (four banks and the line-SRAM server), and sends to a bank only
 with a request-queue credit. The return crossbar has a round-robin arbiter for
 each client over the five sources, registered at E6, and the 5:1 data mux
 works on the registered grant. It needs no credit check, because every issued
-fetch owns a credit.
+fetch owns a credit. Every arbiter grants the lowest requester above its last
+grant, else the lowest requester, and starts from the lowest after reset. The
+return arbiters number the banks 0 to 3 and the line-SRAM server 4. The
+server's return queue holds four entries, and the request crossbar holds one
+credit for each.
 
 The line-SRAM server holds the overlay and patch SRAMs. AHB writes reach them
 through the 256-bit staging register, since the SRAMs have no write mask. A
@@ -364,6 +424,15 @@ has seen the previous acknowledge fall. The cache side answers a request only
 after it has seen the request low once since its own reset, so a stale request
 is never taken. The fabric side follows the cache-domain reset through a
 synchronizer and answers ERROR while it sees that reset.
+
+On the cache side an access takes three edges. The first copies the
+synchronized address, direction and write data into local registers. The
+access is decoded from those registers in the next cycle, and a write takes
+effect at the second edge. The third edge registers the read data and raises
+the acknowledge, and a read of STATUS clears *command error* there. A
+PATCH_DATA write raises the acknowledge only once its SRAM write is done.
+Accesses with an illegal size or alignment, and every access while the fabric
+side sees the cache domain in reset, are answered ERROR without crossing.
 
 Client and L2 protocols
 -----------------------
@@ -385,10 +454,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer (``reset_sync``) in its own domain. Every other register is a
-scan flip-flop without a reset pin, so those that need a reset are reset
-synchronously, and both clocks must run during a reset. The synchronized cache reset reaches the banks
-through two registered stages.
+synchronizer (``reset_sync``) in its own domain. The synchronized cache reset
+reaches the banks through two more registered stages in the top, which are
+cleared straight from ``rst_n`` like the synchronizer. The banks therefore
+enter reset together with the top and leave it two cycles later. Every other
+register is a scan flip-flop without a reset pin, so those that need a reset
+are reset synchronously, and both clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -398,18 +469,18 @@ through two registered stages.
      - Alone, it
      - Minimum length and reason
    * - ``rst_n``
-     - Clears every cache-domain register of the top at the first ``clk``
-       edge and of the banks at the third. Drops every fetch, credit, miss,
-       fill and command in progress, and resets the L2 port. Keeps the SRAM
-       contents, which the tag walk, the cleared overlay enable and the
-       cleared patch valid bits make harmless. The
-       fabric side answers AHB accesses with ERROR meanwhile
-     - 16 ``clk`` cycles and 4 ``ahb_hclk`` cycles. The banks need three
-       edges. The fabric side's synchronizer needs up to three ``ahb_hclk``
-       edges to see the reset and end an access in flight, and four cycles
-       leave one spare. The cores' fetch interfaces and the L2 port are reset
-       by the same signal, and 16 cycles leave them a margin over the strip's
-       own three edges
+     - Clears every cache-domain register of the top and of the banks at
+       the first ``clk`` edge. Drops every fetch, credit, miss, fill and
+       command in progress, and resets the L2 port. Keeps the SRAM contents,
+       which the tag walk, the cleared overlay enable and the cleared patch
+       valid bits make harmless. The fabric side answers AHB accesses with
+       ERROR meanwhile
+     - 16 ``clk`` cycles and 4 ``ahb_hclk`` cycles. The strip needs one
+       ``clk`` edge. The fabric side's synchronizer needs up to three
+       ``ahb_hclk`` edges to see the reset and end an access in flight, and
+       four cycles leave one spare. The cores' fetch interfaces and the L2
+       port are reset by the same signal, and 16 cycles leave them a margin
+       over the strip's own edge
    * - ``ahb_hresetn``
      - Returns the AHB slave to idle and drops its request. Fetching, the
        registers and a running command are not touched. A register write
@@ -437,8 +508,10 @@ edge moves one later when the synchronizer's first stage goes metastable.
      - Each bank walks its 32 sets, writing zero tags and clearing its
        pseudo-LRU bits, and raises ``init_done`` at edge 36
    * - 37
-     - Client ready is loaded with 1, and credits are counted from the first
-       edge at which it is high
+     - The top registers every bank's ``init_done``
+   * - 38
+     - Client ready is loaded with 1 and *init done* in STATUS rises. Credits
+       are counted from the first edge at which ready is high
 
 The fabric side's view of the cache reset is released two ``ahb_hclk`` edges
 after the top's, so AHB accesses are served again within five ``ahb_hclk``
@@ -465,13 +538,15 @@ Modes, scan and clock gating
      - 1
      - both 10 ns
 
-Every flip-flop except the reset synchronizers' is a scan flip-flop. ASAP7's
-``SDFH`` cells have only an inverted output, so every chain inverts and a
-shift test compares against the inverted pattern where an odd number of
-stages lies between two points. ``test_mode`` is read only by the reset
-synchronizers, whose outputs then follow the raw reset ports. No chain ends on
-a synchronizer's first stage. The scan ports are declared in the RTL with
-``scan_out`` tied low, and the flow stitches the chains by placement.
+Every flip-flop is a scan flip-flop except the six at the top with an
+asynchronous clear: the two stages of each reset synchronizer and the two
+reset stages toward the banks. ``test_mode`` is read only where these drive
+their resets, which then follow the raw reset ports. ASAP7's ``SDFH`` cells
+have only an inverted output, so every chain inverts and a shift test compares
+against the inverted pattern where an odd number of stages lies between two
+points. No chain ends on a synchronizer's first stage. The scan ports are
+declared in the RTL with ``scan_out`` tied low, and the flow stitches the
+chains by placement.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +566,27 @@ a synchronizer's first stage. The scan ports are declared in the RTL with
      - ``ahb_hclk``
      - Top level, fabric domain
 
-Chain lengths will be entered here once the chains are stitched.
+The first placement stitched these chains (first placement,
+runs/place-01-first.rst). Its bank netlist held 3,727 scan flip-flops, one
+fewer than the bank synthesized after the timing fixes, so the bank's chain
+lengths will change by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Flip-flops each
+     - Wire each
+   * - 4b to 4b+3, in every bank
+     - 932, 932, 932, 931
+     - 1,234 to 1,382 um
+   * - 16 to 19
+     - 1,969
+     - 3,920 to 7,319 um
+   * - 20
+     - 88
+     - 284 um
 
 Wide registers with a load enable are clocked through ICG cells behind the
 ``clock_gate`` wrapper, whose test enable is ``scan_en``. The gates are
@@ -509,70 +604,92 @@ both sides and back, and misses flow east to the L2 port.
 
 The outline is sized for 53% flat utilization, which counts every standard
 cell and SRAM of both levels over the core. Before synthesis it was derived
-from about 0.14 um\ :sup:`2` per cell:
+from about 0.14 um\ :sup:`2` per cell. The measured column is the first
+floorplan (first placement, runs/place-01-first.rst), with the cell area after
+the scan swap and before placement. The SRAM areas are the abstract views'
+and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 27 27
 
    * - Item
      - Planned
-     - Measured
-   * - Cells, 4 banks of 22,000 and a top of 18,000
+     - First floorplan
+   * - Cells, 4 banks and the top
      - 14,840 um\ :sup:`2`
-     - to be entered
+     - 15,271 um\ :sup:`2` (4 x 2,409.2 and 5,634.4)
    * - SRAMs, 24 in banks and 3 at the top (est.)
      - 16,992 um\ :sup:`2`
-     - 16,992 um\ :sup:`2`
-   * - Core for 53%
+     - 16,994 um\ :sup:`2`
+   * - Core
      - 60,060 um\ :sup:`2`
-     - to be entered
+     - 604.368 x 112.590 um, 68,046 um\ :sup:`2`
    * - Die
      - 590 x 114 um
-     - to be entered
-   * - Flat utilization of that die
+     - 606.528 x 114.750 um
+   * - Flat utilization
      - 48%
-     - to be entered
+     - 47.4%, from the areas above
 
-The planned die leaves room while the cell counts are estimates, and the
-outline is trimmed, or the banks packed denser, once synthesized areas are
-known. The core is 112 um tall and the banks 98 um, 14 um shorter, which
-leaves a 7 um top-level band along each long edge for east-west routing on M2
-to M7 and for repeaters.
+The first floorplan's flat utilization is below the planned 53%, because the
+bands, channels and ends, about 12,300 um\ :sup:`2` or 18% of the core, hold
+little beyond repeaters, clock buffers and the end logic. The spine was sized
+for the top's cells at 65% density around its SRAMs. The bank is sized for
+53% on its own, and the first placement reached 53.7% in it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 22 12 16 50
 
    * - Region, west to east
-     - Width
+     - Planned
+     - First floorplan
      - Contents
    * - West end
      - 10 um
+     - 10.800 um
      - AHB slave, synchronizers, reset stages, clock entry, scan ports
    * - ``u_bank0``, ``u_bank1``
      - 106 um each
+     - 106.056 um each
      - Banks placed MY
    * - Spine
      - 105 um
-     - Ingress, classify, crossbars, sequencer, registers and line-SRAM
-       server. Overlay SRAMs stacked against its west side and the patch SRAM
-       against its east side, pin edges facing the spine's centre
+     - 123.552 um
+     - Ingress, classify, crossbars, sequencer, registers, line-SRAM server
+       and the fill stage for banks 0 and 1. Overlay SRAMs stacked against
+       its west side and the patch SRAM against its east side, pin edges
+       facing the spine's centre
    * - ``u_bank2``, ``u_bank3``
      - 106 um each
+     - 106.056 um each
      - Banks placed R0
    * - East end
      - 12 um
-     - L2 request slots and arbiter, outstanding bits, fill register
+     - 12.960 um
+     - L2 request slots and arbiter, outstanding bits, fill port and fill
+       register
 
-The four channels between neighbouring regions share the remaining 37 um and
-are plain and at most 10 um wide, as are those between a bank and the spine's
-SRAMs. Inside a bank the two data SRAMs stand against its west and east edges
-with their pin edges facing a central logic column, so adjacent banks meet
-back to back. The tag SRAMs sit in the logic column near the data SRAM pins.
-Every SRAM input has room for about five hold buffers near its pin. Bank ports
-are M5 pins on the bank's north and south edges over the logic column, and
-the top reaches them from M6 and from the bands.
+In the first floorplan a channel of 8.208 um separates each bank from its
+neighbouring bank or from the spine, and a margin of 1.080 um runs round the
+core. The bank outline is 106.056 x 98.550 um, 363 rows of cells with a
+margin row along its north and south edges. The core is 112.590 um tall,
+which leaves a band of 7.020 um (26 rows) along each long edge for east-west
+routing on M2 to M7 and for repeaters. Channels are plain and at most 10 um
+wide, as are those between a bank and the spine's SRAMs.
+
+Inside a bank the two data SRAMs stand against its west and east edges with
+their pin edges facing a central logic column, so adjacent banks meet back to
+back. The four tag SRAMs stand in two stacks near the north end of the column,
+their pins facing the compare logic in a 10.8 um gap between the stacks.
+Every SRAM pin edge has a 1 um halo and a 1.5 um strip kept free of cells in
+global placement for hold buffers. Bank ports are M5 pins on the bank's north
+and south edges over the logic column: requests, commands, status, reset,
+scan and the upper half of the return data on the north edge toward the
+spine, fills on the other half of the north edge, and the rest of the return
+and the miss request on the south edge. The top reaches them from M6 and from
+the bands.
 
 Client 0 and 1 pins are on the north edge of the spine and client 2 and 3
 pins on its south edge, each client on its own half. Banks route on M1 to M5.
@@ -659,7 +776,58 @@ and leaves the worst crossing at 73%. The via stacks that feed the banks' M5
 straps from M8 block M6 where they land and are not in this count. With the
 kit's M2 tracks, they may block at most 65 M6 tracks over any crossing (about
 4.2 um of the bank's height), so the stacks are kept narrow in M6 and aligned
-on shared rows under the M8 straps. The top's global route is the check of this budget.
+on shared rows under the M8 straps. The top's global route is the check of
+this budget.
+
+The first placement (first placement, runs/place-01-first.rst) does not meet
+it. Its M8 supply rows, with the via stacks down to the banks' M5 straps, took
+234 of the 2,363 horizontal tracks over a bank, which this count leaves out.
+The floorplan check then found 2,129 tracks over each inner bank, 1,597 after
+the adjustment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Crossing
+     - Wires
+     - Tracks left
+     - Used
+   * - ``u_bank1``
+     - 1,310
+     - 1,597
+     - 82%
+   * - ``u_bank2``
+     - 1,234
+     - 1,597
+     - 77%
+
+The top's global route overflowed on every horizontal layer, mostly at the
+spine-facing ends of ``u_bank1`` and ``u_bank2`` and at the pin edge of the
+overlay SRAMs, which block M1 to M4 over most of the spine's height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - M2
+     - 60.9%
+     - 1,667
+   * - M4
+     - 63.8%
+     - 1,796
+   * - M6
+     - 55.1%
+     - 9,120
+   * - All layers
+     - 42.6%
+     - 12,606
+
+The crossings over banks 1 and 2 stay open until a placement meets the
+budget.
 
 Clock distribution
 ------------------
@@ -760,9 +928,14 @@ their drops add. A bank's own grid may drop 1% (7 mV at 0.7 V), measured from
 its M5 pins, and the top's grid 2% (14 mV), measured from the bumps to the
 bank pins and the top's own cells. The top's sources are the chip's bumps,
 each rail's bumps 50 um apart, and each bump is modelled as the source points
-on the M9 straps under its 16 um pad. The top's analysis adds each bank's
-load at the bank's supply connections: 20 mW of SRAMs plus the bank's measured
-cell and clock power.
+on the M9 straps under its 16 um pad.
+
+The top's analysis takes each bank's load, at the bank's supply pins, as the
+bank's own sign-off power. That figure holds the bank's 20 mW of SRAMs and its
+cells and clock under the workload's activity. It is the sign-off command's
+default for a hardened block, so the top's configuration names no figure for
+the bank. The top's analysis has not been run yet, because the top is not
+routed.
 
 .. list-table::
    :header-rows: 1
@@ -780,6 +953,9 @@ cell and clock power.
    * - Top cells and clock
      -
      - to be entered
+
+The cell and clock power is still to be measured, on the routed netlists with
+the workload's activity, and so is the static IR drop of both levels.
 
 Budgets
 -------
@@ -820,105 +996,225 @@ of the 941 ps period. The SRAM figures are the kit's typical Liberty values
 which gives about 50 ps of distributed RC before drivers, so the E6 to E7 hop
 needs repeaters but no extra stage.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setup at SS, ``clk``
+     - ``icache_bank``
+     - ``icache``
+   * - Synthesis after the timing fixes, without wires
+     - WNS +50.3 ps
+     - WNS +138.1 ps
+   * - First placement, runs/place-01-first.rst
+     - WNS +18.2 ps, TNS 0
+     - WNS -316 ps, TNS -9.8 ns
+
+The first placement ran on netlists synthesized before the last timing fixes
+to the RTL, and its figures rest on the SRAMs' typical Liberty views. The
+top's worst paths there end at the AHB read-back data register
+(``access_rdata``). The timing of the placed design at both corners with the
+fixed RTL is still to be measured.
+
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
 Each bank port is given the time used on the top's side of its crossing,
 counted from the mean clock arrival. The bank keeps the rest of the 911 ps.
-The figures are kept in the bank's constraints, and the top's paths are held
-to them in every placed context.
+The figures are kept in the bank's sign-off budgets and constraints, and the
+top's paths are held to them in every placed context.
+
+Each budget is derived from the top's register at the other end of the path
+and the wire along the strip to the farthest bank's pin row, here measured on
+the first floorplan. The estimates are about 50 ps from clock to output at
+the top's launching register, and about 50 ps per 100 um of repeated wire.
+What is left of the budget covers the top's logic on the path and the margin.
+Inputs count the top's launch and the wire, outputs only the wire, because the
+bank launches them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 38
+   :widths: 22 9 9 24 10 13 13
 
    * - Ports
      - Top's side
      - Bank's side
-     - Top's path
+     - Top's end of the path
+     - Wire
+     - Estimate
+     - Left
    * - ``req_*`` in
      - 500 ps
      - 411 ps
-     - Classify register, arbitration, 4:1 mux, wire up to the far bank
+     - Classify register, arbitration and 4:1 mux in the spine
+     - 240 um
+     - 50 + 120 ps
+     - 330 ps
    * - ``req_credit`` out
      - 500 ps
      - 411 ps
-     - Wire to the credit counter
+     - Credit counter in the spine
+     - 240 um
+     - 120 ps
+     - 380 ps
    * - ``ret_pop`` in
      - 300 ps
      - 611 ps
-     - E6 grant register and wire, into the issue rule
+     - E6 grant register in the spine
+     - 275 um
+     - 50 + 140 ps
+     - 110 ps
    * - ``ret_head_*``, ``ret_next_*`` out
      - 600 ps
      - 311 ps
-     - Wire into the return arbiters
+     - Return arbiters in the spine
+     - 275 um
+     - 140 ps
+     - 460 ps
    * - ``ret_data``, ``ret_wave``, ``ret_tag``, ``ret_set``, ``ret_half`` out
      - 500 ps
      - 411 ps
-     - Wire into the 5:1 egress mux
+     - 5:1 egress mux in the spine
+     - 275 um
+     - 140 ps
+     - 360 ps
    * - ``miss_ready`` in
      - 450 ps
      - 461 ps
-     - East-end slot register and wire
-   * - ``miss_*`` out
+     - Slot register in the east end
+     - 570 um
+     - 50 + 285 ps
+     - 115 ps
+   * - ``miss_*`` out (10 fF)
      - 550 ps
      - 361 ps
-     - Wire to the east-end slot
+     - Slot register in the east end
+     - 570 um
+     - 285 ps
+     - 265 ps
    * - ``fill_*`` in
      - 500 ps
      - 411 ps
-     - East-end fill register and fill bus
+     - Fill register in the east end for banks 2 and 3, spine stage for
+       banks 0 and 1
+     - 275 um
+     - 50 + 140 ps
+     - 310 ps
    * - ``cmd_*``, ``inject_*`` in
      - 450 ps
      - 461 ps
-     - Sequencer and register outputs, wire
+     - Sequencer and register outputs in the spine
+     - 240 um
+     - 50 + 120 ps
+     - 280 ps
    * - ``cmd_done``, ``bank_idle``, ``init_done``, ``err_*`` out
      - 500 ps
      - 411 ps
-     - Wire to the sequencer and counters
+     - Status registers and counters in the spine
+     - 240 um
+     - 120 ps
+     - 380 ps
    * - ``rst_n`` in
      - 300 ps
      - 611 ps
-     - Second reset stage and wire
-   * - ``scan_en`` in
-     - 375 ps
-     - 536 ps
-     - West-edge pin and wire
-   * - ``scan_in`` in, ``scan_out`` out
-     - 650 and 700 ps
-     - 261 and 211 ps
-     - The top's own pin budget and up to 470 um of wire to the west edge
+     - Second reset stage in the west end
+     - 530 um
+     - 50 + 265 ps
+     - -15 ps
+   * - ``scan_in`` in
+     - 650 ps
+     - 261 ps
+     - West-edge pin after the top's own 375 ps
+     - 540 um
+     - 375 + 270 ps
+     - 5 ps
+   * - ``scan_out`` out
+     - 700 ps
+     - 211 ps
+     - West-edge pin before the top's own 420 ps
+     - 540 um
+     - 420 + 270 ps
+     - 10 ps
+
+``scan_en`` has the default input budget of 375 ps, but it is held at 0 in
+``func`` and so is not timed there. In ``shift`` every port has 3.0 ns, and the
+chain ends 3.5 ns, of the 10 ns period.
+
+Two budgets hold only where the top's placement puts the register that serves
+them. The ``rst_n`` budget needs the second reset stage nearer the middle of
+the strip than the west end, where the first placement put both stages
+(about 7 um from the west edge). The spine stage of the fill bus serves banks
+0 and 1 only from the spine, and the first placement put it in the east end,
+about 597 um from the west edge, where the wire to ``u_bank0`` is about 570
+um. Both registers are placed freely by the flow so far.
 
 Area
 ~~~~
 
+Cell counts are the kit's standard cells in the synthesized netlist, before
+the scan swap and placement. Areas include the SRAMs at their Liberty area.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 12 12 24 24
 
    * - Level
      - Planned cells
      - Ceiling
-     - Measured
-   * - Bank, each
+     - First synthesis
+     - Synthesis after the timing fixes
+   * - ``icache_bank``, each
      - 22,000
      - 44,000
-     - to be entered
-   * - Top
+     - 14,801
+     - 14,205
+   * - ``icache``
      - 18,000
      - 36,000
-     - to be entered
-   * - All levels as placed
+     - 34,213
+     - 34,330
+   * - All levels
      - 106,000 and 27 SRAMs
      -
-     - to be entered
+     - 93,417
+     - 91,150
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Synthesis after the timing fixes
+     - Flip-flops
+     - Clock gates
+     - Area
+     - SLVT share
+   * - ``icache_bank``
+     - 3,728
+     - 37
+     - 5,139.7 um\ :sup:`2`
+     - 11.2%
+   * - ``icache``
+     - 7,970, 6 of them with an asynchronous clear
+     - 127
+     - 9,550.4 um\ :sup:`2`
+     - 11.4%
+
+The bank is well under the planned 22,000 cells, and nothing was added to it.
+The top is about 1.9 times the planned 18,000 cells, within its ceiling. Most
+of the difference is the patch table (two copies of 16 entries of 77 match
+bits with their comparators), the 315-bit egress paths, the line-SRAM server's
+queue, and about 5,900 inverters that appear because the scan flip-flop has
+only an inverted output. The count as placed, with buffers and hold cells, is
+still to be measured.
 
 Protocol models
 ---------------
 
 The miss, fill, replay and invalidation protocol and the bank pipeline are
 model-checked with Murphi by ``make model``, each at the smallest size at
-which requests collide.
+which requests collide. ``make model`` runs outside CI. It compiles each model
+with rumur and a C compiler (``-std=c11 -O2 -mcx16``), and stops any run that
+takes longer than five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -928,23 +1224,159 @@ which requests collide.
      - Scope
    * - ``protocol``
      - The messages between two clients holding one fetch each, one set of
-       one bank (two ways, two tracker entries, one fill line), the L2 and the
-       sequencer: fetches,
-       miss requests, two-beat fills, invalidate all, invalidate line, patch
-       commit and a cache-domain reset. A message that its receiver does not
-       expect is an error
+       one bank, the L2 and the sequencer: fetches, miss requests, two-beat
+       fills, invalidate all, invalidate line, patch commit and one
+       cache-domain reset per run. Two lines, two ways, two tracker entries,
+       one fill line, one patch, and one write of the backing memory per
+       line. A message that its receiver does not expect is an error
    * - ``pipeline``
      - One bank cycle by cycle with its request queue, the E3 and E4 stages,
        the return queue, the tracker with its waiter lists, the fill buffer
-       with its reservation and the issue rule with the same-cycle pop. Four
-       fetches, three lines in one set of two ways, two tracker entries of two
-       waiters, queues of two, and a second run with three entries
+       with its reservation, the pseudo-LRU bit and the issue rule with the
+       same-cycle pop. Four fetches, three lines in one set of two ways, two
+       tracker entries of two waiters, a request queue and a return queue of
+       two (``RQ_DEPTH`` = 2), two fill lines and data parity errors
 
-Both check that no line is valid in two ways and that one tracker entry serves
-each line, and the pipeline model also that every fetch is held exactly once.
-Each design rule that a review finding introduced can be switched off, and
-``make model`` requires each such setting to fail with its own message.
+Both models check that no line is valid in two ways, that one tracker entry
+serves each line and that the fill lines stay within the buffer. The protocol
+model also checks that every waiting fetch is owned by one entry, and the
+pipeline model that every fetch is held exactly once. The liveness property of
+each is that from every reachable state every fetch can still return and, in
+the protocol model, every command can still end. Starvation under a fair
+schedule is not checked.
 
-The results of each model (states explored, run time, what it leaves out, the
-decisions its writer took and each counterexample) will be entered here from
-the runs of ``make model``.
+Results
+~~~~~~~
+
+The figures are from one run of ``make model`` with rumur 2025.02.02 on four
+threads, which took 8 min 5 s in all with the nine fault settings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12 24
+
+   * - Configuration
+     - States
+     - Time
+     - Result
+   * - ``protocol``
+     - 1,651,738
+     - 21 s
+     - passes, 9 of 9 covers hit
+   * - ``pipeline``
+     - 276,282
+     - 84 s
+     - passes, 11 of 11 covers hit
+   * - ``pipeline_three_entries``: three tracker entries, no data errors
+     - 79,705
+     - 32 s
+     - passes
+   * - ``pipeline_fresh_match``: the line compared with the tracker again at
+       E4, without the stage compares and the retire guard
+     - 230,565
+     - 77 s
+     - passes
+
+Three tracker entries finish within the time limit only without data errors.
+A third entry lets one entry hold a miss request for a fill line while
+another looks for a free way.
+
+Each rule that guards against a known fault has a setting that turns it off,
+and ``make model`` requires each such setting to fail with
+its own message. All nine are caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - Setting turned off
+     - Model
+     - Rule
+     - Error reported
+   * - ``DRAIN_FIRST``
+     - protocol
+     - A command waits for every earlier fetch to return
+     - fetch served from a patch it did not match
+   * - ``RESERVE_FILL_LINE``
+     - protocol
+     - A miss request leaves only with a free fill line, reserved then
+     - fill beat with no free fill-buffer line
+   * - ``L2_RESET_DROPS``
+     - protocol
+     - A cache-domain reset drops every outstanding miss at the L2
+     - beat 0 for an entry not waiting for one
+   * - ``CREDIT_AFTER_READY``
+     - protocol
+     - Initial credits are granted only after ready is seen
+     - liveness violated
+   * - ``AHEAD_COMPARE``
+     - pipeline
+     - The tracker lookup joins the allocations one and two stages ahead
+     - second tracker entry for one line
+   * - ``ADMIT_IN_FLIGHT``
+     - pipeline
+     - The head's admission counts the lookups at E3 and E4
+     - waiter list overflow
+   * - ``RETIRE_GUARD``
+     - pipeline
+     - An entry retires only when no answer or E4 lookup still needs it
+     - miss joined a free tracker entry
+   * - ``LEVEL_REPLAY``
+     - pipeline
+     - The replay condition is evaluated every cycle
+     - liveness violated
+   * - ``ANSWER_RESERVES``
+     - pipeline
+     - A waiter's answer counts in the return-queue reservation
+     - return queue overflow
+
+Faults found in the plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model found three faults in the plan. Each is fixed in the rules
+above, and each has a row in *Bismuthglance-IC design review*.
+
+Admission ignored the lookups at E3 and E4 (high). Five fetches of one missing
+line reach a bank on five consecutive cycles. The head was admitted against
+the waiter count of the entry as it stood, which does not include the fetches
+still at E3 and E4, so the fifth fetch is admitted seeing two waiters and
+becomes the fifth waiter of an entry that holds four. The head now counts
+every lookup at E3 and E4 that can still miss: a waiter slot of the head's
+entry for each one that matched it, and a free entry for each one that matched
+no entry (see Replay).
+
+A tracker match carried from the head went stale (high). The plan let a
+lookup carry the entry it matched at the head. Entry e holds line X and
+retires in the cycle in which a fetch of X matches it at the head. The fetch
+then hits with a data parity error at E4 and joins the entry it carried,
+which is already free, and the fetch is lost. Either fix removes the fault,
+and both pass: an entry retires only once no answer and no E4 lookup still
+needs it (the retire guard), or the miss is decided on a fresh compare with
+the tracker at E4. The RTL uses the retire guard.
+
+The errored way may already be claimed (medium). The plan makes the way with a
+data parity error the victim of the refetch, and never takes a claimed way as
+a victim. Line Y has a data parity error and is the pseudo-LRU way, so a miss
+on line Z of the same set claims that way. A fetch of Y then finds the error
+and has no way it may take. The errored way is now taken even when it is
+claimed, so it can be claimed twice. The bank writes one fill at a time and
+each fill invalidates its victim before writing data, so the later fill
+replaces the earlier one and neither line is torn.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Model
+     - Left out
+   * - ``protocol``
+     - Overlay update and overlay control, the AHB side and a fabric reset,
+       tag parity, more than one bank, and the limit on waiters per entry
+   * - ``pipeline``
+     - Tag parity and the clearing of errored ways, half lines, waves, clients
+       and return arbitration, the request-queue credit loop, commands and
+       reset, the line-SRAM server, and the cycle in which an answer reads
+       the fill buffer
