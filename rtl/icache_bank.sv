@@ -1,5 +1,5 @@
 module icache_bank #(
-  parameter int RQ_DEPTH = 4
+  parameter int RQ_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
