@@ -37,6 +37,7 @@ step bank_place make place_bank THREADS="${THREADS:-8}"
 step bank_views make bank_views THREADS="${THREADS:-8}"
 step floorplan_targets make check_floorplan_bank
 signoff_step bank_early signoff/icache_bank.toml --early build/icache_bank/3_place.odb --out build/ci/signoff_bank_early
+step top_synth make synth THREADS="${THREADS:-8}"
 signoff_step top_early signoff/icache.toml --early build/icache/1_synth.v --out build/ci/signoff_top_early
 
 [ -z "$failures" ] || echo "failed steps:$failures"
