@@ -28,6 +28,7 @@ module icache_client #(
   int held = 0;
   longint granted_total = 0;
   longint returned_total = 0;
+  longint accepted_total = 0;
   longint free_at [$];
   bit trace = 0;
 
@@ -86,20 +87,22 @@ module icache_client #(
       held = 0;
       granted_total = 0;
       returned_total = 0;
+      accepted_total = 0;
       free_at.delete();
       if (model != null) begin
         model.client_reset(CLIENT);
         model.client_ready_seen[CLIENT] = 0;
       end
     end else if (model != null) begin
-      if (high_edges < 32 && ready_sample) begin
+      // ready is loaded with 1 at the 38th edge after the release, or the 39th after a metastable first stage
+      if (high_edges < 38 && ready_sample) begin
         model.fail($sformatf("client %0d: request ready high %0d cycles after reset, before the tag walk can end", CLIENT,
                              high_edges));
       end
       low_edges = 0;
       high_edges++;
       // a command written before init done holds ready low for longer
-      if (!granted && !ready_sample && high_edges > 49 && !model.command_since_reset) begin
+      if (!granted && !ready_sample && high_edges > 39 && !model.command_since_reset) begin
         model.fail($sformatf("client %0d: request ready still low %0d cycles after reset", CLIENT, high_edges));
       end
 
@@ -126,9 +129,14 @@ module icache_client #(
         free_at.push_back(cycle + longint'(model.random.range(model.consume_min[CLIENT], model.consume_max[CLIENT])));
       end
 
-      // request handshake
+      // request handshake; beyond its credits a client can only fill its two ingress entries
       if (req_valid && ready_sample) begin
         model.accept(CLIENT, req_addr, req_wave, cycle);
+        accepted_total++;
+        if (accepted_total > granted_total + 2) begin
+          model.fail($sformatf("client %0d: fetch number %0d accepted with only %0d credits granted and two ingress entries",
+                               CLIENT, accepted_total, granted_total));
+        end
       end
 
       // initial credits once ready is seen, at once or some cycles later

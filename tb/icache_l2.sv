@@ -34,6 +34,8 @@ module icache_l2 (
   miss_t current;
   int unsigned current_version = 0;
   int gap = 0;
+  int script_wait = 0;
+  bit taken_last = 0;
   bit held_valid = 0;
   logic [41:0] held_addr = '0;
   logic [3:0] held_id = '0;
@@ -88,6 +90,7 @@ module icache_l2 (
       waiting.delete();
       sending = 0;
       held_valid = 0;
+      taken_last = 0;
       for (int id = 0; id < 16; id++) begin
         busy[id] = 0;
       end
@@ -113,6 +116,12 @@ module icache_l2 (
       held_id = id_sample;
       held_client = client_sample;
       held_wave = wave_sample;
+
+      // valid falls for at least one cycle after each transfer
+      if (valid_sample && taken_last) begin
+        model.fail($sformatf("l2 request for line %h valid in the cycle after a transfer", addr_sample));
+      end
+      taken_last = valid_sample && req_ready;
 
       // request taken
       if (valid_sample && req_ready) begin
@@ -153,6 +162,7 @@ module icache_l2 (
           fill_id = current.id;
           fill_last = 1;
           fill_data = memory_block(current.line, current_version, 1'b1);
+          model.fill_last_line = current.line;
           busy[current.id] = 0;
           bank_outstanding[current.id[3:2]]--;
           model.l2_outstanding--;
@@ -163,6 +173,32 @@ module icache_l2 (
         fill_id = model.stray_id.pop_front();
         fill_last = model.stray_last.pop_front();
         fill_data = model.stray_data.pop_front();
+      // scripted order: the named lines one after another, with a set gap between them
+      end else if (model.l2_script.size() > 0) begin
+        int pick;
+        pick = -1;
+        if (script_wait > 0) begin
+          script_wait--;
+        end else begin
+          for (int index = 0; index < waiting.size(); index++) begin
+            if (waiting[index].line == model.l2_script[0]) begin
+              pick = index;
+            end
+          end
+        end
+        if (pick >= 0) begin
+          current = waiting[pick];
+          waiting.delete(pick);
+          void'(model.l2_script.pop_front());
+          current_version = model.version_of(current.line);
+          fill_valid = 1;
+          fill_id = current.id;
+          fill_last = 0;
+          fill_data = memory_block(current.line, current_version, 1'b0);
+          sending = 1;
+          gap = 0;
+          script_wait = model.l2_script_gap;
+        end
       end else if (!model.l2_hold) begin
         int pick;
         pick = -1;

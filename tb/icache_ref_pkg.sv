@@ -239,6 +239,10 @@ package icache_ref_pkg;
     int newest_view_seen;
     longint command_edge;
     int command_view;
+    longint command_release;
+    bit command_contended;
+    longint accept_history [CLIENTS][$];
+    longint issue_limit [CLIENTS];
 
     // l2
     int l2_latency_min;
@@ -257,6 +261,9 @@ package icache_ref_pkg;
     logic [3:0] stray_id [$];
     logic stray_last [$];
     logic [255:0] stray_data [$];
+    logic [41:0] l2_script [$];
+    int l2_script_gap;
+    logic [41:0] fill_last_line;
 
     function new(int unsigned seed);
       cache_view first;
@@ -306,6 +313,10 @@ package icache_ref_pkg;
       newest_view_seen = 0;
       command_edge = -1;
       command_view = -1;
+      command_release = -1;
+      command_contended = 0;
+      l2_script_gap = 0;
+      fill_last_line = '0;
       l2_latency_min = 4;
       l2_latency_max = 12;
       l2_ready_percent = 100;
@@ -371,6 +382,52 @@ package icache_ref_pkg;
       fetch.view_low = current_index();
       outstanding[client].push_back(fetch);
       accepted[client]++;
+      accept_history[client].push_back(cycle);
+      if (accept_history[client].size() > 3) begin
+        void'(accept_history[client].pop_front());
+      end
+    endfunction
+
+    // the ingress holds two fetches and passes one per cycle in order, so under contention every fetch
+    // but the three youngest transferred by the command's edge had left it before that edge
+    function void command_edge_seen(longint cycle, int view);
+      command_edge = cycle;
+      command_view = view;
+      command_release = -1;
+      for (int client = 0; client < CLIENTS; client++) begin
+        issue_limit[client] = accept_history[client].size() < 3 ? -1 : accept_history[client][0];
+      end
+    endfunction
+
+    // with an idle cache a fetch leaves ingress at the edge after its transfer
+    function bit issued_before_command(fetch_rec fetch);
+      if (command_edge < 0 || fetch.view_low >= command_view) begin
+        return 0;
+      end
+      if (command_contended) begin
+        return fetch.accept_cycle < issue_limit[fetch.client];
+      end
+      return fetch.accept_cycle <= command_edge - 2;
+    endfunction
+
+    // ready rises again only when the change is made, after every fetch issued before the edge returned
+    function void command_release_seen(longint cycle);
+      command_release = cycle;
+      for (int client = 0; client < CLIENTS; client++) begin
+        foreach (outstanding[client][index]) begin
+          if (issued_before_command(outstanding[client][index])) begin
+            fail($sformatf("client %0d: fetch %h from cycle %0d, before the command's edge at %0d, not returned by %0d",
+                           client, outstanding[client][index].addr, outstanding[client][index].accept_cycle,
+                           command_edge, cycle));
+          end
+        end
+      end
+    endfunction
+
+    function void command_watch_end();
+      command_edge = -1;
+      command_release = -1;
+      command_contended = 0;
     endfunction
 
     function bit view_matches(cache_view view, fetch_rec fetch, logic [255:0] data);
@@ -465,12 +522,17 @@ package icache_ref_pkg;
         return;
       end
 
-      // a fetch issued two cycles before the command's edge must not see the command
+      // a fetch issued before the command's edge must not see the command
       fetch = outstanding[client][found];
-      if (command_edge >= 0 && fetch.accept_cycle <= command_edge - 2 && fetch.view_low < command_view
-          && found_oldest >= command_view) begin
+      if (issued_before_command(fetch) && found_oldest >= command_view) begin
         fail($sformatf("client %0d: fetch %h issued before the command's edge at cycle %0d returned the new state",
                        client, {addr, 5'h0}, command_edge));
+      end
+
+      // a fetch transferred at the command's edge waits in ingress until the command completes
+      if (command_edge >= 0 && command_release < 0 && fetch.accept_cycle >= command_edge) begin
+        fail($sformatf("client %0d: fetch %h transferred at cycle %0d, not before the command's edge, returned during the command",
+                       client, {addr, 5'h0}, fetch.accept_cycle));
       end
 
       // old state never returns after new state
@@ -498,6 +560,7 @@ package icache_ref_pkg;
 
     function void client_reset(int client);
       outstanding[client].delete();
+      accept_history[client].delete();
     endfunction
 
     // a request not yet transferred may be changed; the presented fetch goes to the back

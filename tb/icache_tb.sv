@@ -847,6 +847,65 @@ module icache_tb;
     set_l2(6, 20, 100, 0, 0);
     power_up();
 
+    // pseudo-LRU victims follow the tree in every set, each way in turn; hits come on consecutive cycles, the set
+    // sixteen apart is touched in between, and a second fetch of each new line joins its miss without a touch
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int pair = 0; pair < 16; pair++) begin
+        int pair_victim [2];
+        int way_victim [2][2];
+        int victim;
+        int side;
+        int way;
+        int tag;
+        logic [47:0] resident [2][4];
+        tag = TAG_EDGE + 2048 + 16 * (16 * bank + pair);
+        for (side = 0; side < 2; side++) begin
+          for (way = 0; way < 4; way++) begin
+            resident[side][way] = block_address(tag + 4 * side + way, pair + 16 * side, bank, 0);
+            void'(model.push_fetch(bank, with_noise(resident[side][way]), random_wave()));
+            pair_victim[side] = way < 2 ? 1 : 0;
+            way_victim[side][way / 2] = way ^ 1;
+          end
+        end
+        wait_drain();
+        for (int step = 0; step < 8; step++) begin
+          for (side = 0; side < 2; side++) begin
+            for (int touch = 0; touch < 3; touch++) begin
+              case (touch)
+                0: way = int'(model.random.below(4));
+                1: way = (step / 2) ^ 1;
+                default: way = (step / 2) ^ 2 ^ int'(model.random.below(2));
+              endcase
+              void'(model.push_fetch(bank, with_noise(resident[side][way] + 48'(32 * model.random.below(2))),
+                                     random_wave()));
+              pair_victim[side] = way < 2 ? 1 : 0;
+              way_victim[side][way / 2] = way ^ 1;
+            end
+          end
+          wait_drain();
+          side = step % 2;
+          victim = way_victim[side][pair_victim[side]];
+          resident[side][victim] = block_address(tag + 8 + step, pair + 16 * side, bank, 0);
+          void'(model.push_fetch((bank + 1) % CLIENTS, with_noise(resident[side][victim]), random_wave()));
+          void'(model.push_fetch((bank + 1) % CLIENTS, with_noise(resident[side][victim] + 48'h20), random_wave()));
+          wait_drain();
+          pair_victim[side] = victim < 2 ? 1 : 0;
+          way_victim[side][victim / 2] = victim ^ 1;
+          requests_before = model.l2_requests_total;
+          for (way = 0; way < 4; way++) begin
+            void'(model.push_fetch((bank + 2) % CLIENTS, with_noise(resident[side][way] + 48'h20), random_wave()));
+            pair_victim[side] = way < 2 ? 1 : 0;
+            way_victim[side][way / 2] = way ^ 1;
+          end
+          wait_drain();
+          if (model.l2_requests_total != requests_before) begin
+            model.fail($sformatf("bank %0d set %0d: a miss evicted another way than way %0d of the pseudo-LRU tree", bank,
+                                 pair + 16 * side, victim));
+          end
+        end
+      end
+    end
+
     // four clients, one missing line, same cycle
     for (int bank = 0; bank < BANKS; bank++) begin
       addr = block_address(TAG_EDGE + line_number, bank, bank, 0);
@@ -893,6 +952,100 @@ module icache_tb;
       wait_drain();
       expect_requests(addr, 1, "one client, three fetches of one line");
     end
+
+    // five fetches of one missing line reach its bank on five consecutive cycles, from four clients and from one
+    for (int round = 0; round < 2 * BANKS; round++) begin
+      int bank;
+      bank = round % BANKS;
+      addr = block_address(TAG_EDGE + 512 + round, 28 + round / BANKS, bank, 0);
+      if (round < BANKS) begin
+        hold_all(1);
+        for (int index = 0; index < 5; index++) begin
+          void'(model.push_fetch(index % CLIENTS, with_noise(addr + 48'(32 * (index % 2))), 16'(index)));
+        end
+        repeat (2) @(posedge clk);
+        hold_all(0);
+      end else begin
+        for (int index = 0; index < 5; index++) begin
+          void'(model.push_fetch(bank, with_noise(addr + 48'(32 * (index % 2))), 16'(index)));
+        end
+      end
+      wait_drain();
+      expect_requests(addr, 1, "five fetches of one line on consecutive cycles");
+    end
+
+    // three tracker entries busy, then misses to two new lines back to back, in other sets and then all in one set
+    for (int round = 0; round < 2 * BANKS; round++) begin
+      int bank;
+      bit one_set;
+      bank = round % BANKS;
+      one_set = round >= BANKS;
+      for (int index = 0; index < 5; index++) begin
+        lines[index] = block_address(TAG_EDGE + 520 + 8 * round + index, one_set ? 31 : 26 + index, bank, 0);
+      end
+      model.l2_hold = 1;
+      for (int index = 0; index < 3; index++) begin
+        void'(model.push_fetch(index, with_noise(lines[index]), random_wave()));
+      end
+      repeat (30) @(posedge clk);
+      hold_all(1);
+      for (int client = 0; client < CLIENTS; client++) begin
+        void'(model.push_fetch(client, with_noise(lines[3] + 48'(32 * (client % 2))), random_wave()));
+      end
+      void'(model.push_fetch(3, with_noise(lines[4]), random_wave()));
+      repeat (2) @(posedge clk);
+      hold_all(0);
+      repeat (60) @(posedge clk);
+      if (u_l2.bank_outstanding[bank] != 2 || model.l2_outstanding != 2) begin
+        model.fail($sformatf("bank %0d: %0d l2 requests (%0d in all) with five misses waiting, two fill-buffer lines expected",
+                             bank, u_l2.bank_outstanding[bank], model.l2_outstanding));
+      end
+      model.l2_hold = 0;
+      wait_drain();
+      for (int index = 0; index < 5; index++) begin
+        expect_requests(lines[index], 1, "misses behind three busy tracker entries");
+      end
+    end
+
+    // every tracker entry busy and a fetch of a new line at the head; the fills come back to back and the fetch
+    // arrives at a different cycle in each round
+    for (int round = 0; round < 32; round++) begin
+      int bank;
+      bank = round % BANKS;
+      set_l2(0, 0, 100, 0, 0);
+      model.l2_hold = 1;
+      for (int index = 0; index < 5; index++) begin
+        lines[index] = block_address(TAG_EDGE + 600 + 8 * round + index, round % 2 == 0 ? 16 : 16 + index, bank, 0);
+      end
+      for (int index = 0; index < 4; index++) begin
+        void'(model.push_fetch(index, with_noise(lines[index] + 48'(32 * (index % 2))), random_wave()));
+      end
+
+      // in the second half lines 1 and 3 get four waiters, so their answers meet the writes of the fill before them
+      for (int client = 0; client < CLIENTS && round >= 16; client++) begin
+        for (int index = 1; index < 4; index += 2) begin
+          if (client != index) begin
+            void'(model.push_fetch(client, with_noise(lines[index] + 48'(32 * (client % 2))), random_wave()));
+          end
+        end
+      end
+      repeat (30) @(posedge clk);
+      fork
+        begin
+          repeat (round % 16) @(posedge clk);
+          void'(model.push_fetch(bank, with_noise(lines[4]), random_wave()));
+        end
+        begin
+          repeat (6) @(posedge clk);
+          model.l2_hold = 0;
+        end
+      join
+      wait_drain();
+      for (int index = 0; index < 5; index++) begin
+        expect_requests(lines[index], 1, "fetch waiting behind four busy tracker entries");
+      end
+    end
+    set_l2(6, 20, 100, 0, 0);
 
     // more waiters than an entry holds, the fill landing at every offset of the replay
     for (int delay = 0; delay < 16; delay++) begin
@@ -1000,6 +1153,7 @@ module icache_tb;
     logic [47:0] line_s;
     int tag_errors;
     int data_errors;
+    int value;
     set_l2(6, 20, 100, 0, 0);
     power_up();
     expect_counter(REG_ERR_TAG_COUNT, 0, "after reset");
@@ -1056,6 +1210,76 @@ module icache_tb;
       expect_counter(REG_ERR_DATA_COUNT, data_errors, "tag parity errors alone");
     end
 
+    // a fetch of half 0 of a line with a bad word 0 arrives around the cycle its tracker entry retires
+    set_l2(20, 20, 100, 0, 0);
+    for (int round = 0; round < 16; round++) begin
+      int bank;
+      int timeout;
+      bank = round % BANKS;
+      line_p = block_address(TAG_PARITY + 64 + round, 10 + round / BANKS, bank, 0);
+      read_counter(REG_ERR_DATA_COUNT, data_errors);
+      reg_write(REG_ERR_INJECT, 32'h2 | 32'(bank << 4));
+      void'(model.push_fetch(bank, with_noise(line_p + 48'h20), random_wave()));
+      timeout = 0;
+      while (model.fill_last_line != line_p[47:6] && timeout < 500) begin
+        @(posedge clk);
+        timeout++;
+      end
+      repeat (round) @(posedge clk);
+      void'(model.push_fetch((bank + 1) % CLIENTS, with_noise(line_p), random_wave()));
+      wait_drain();
+      fetch_one((bank + 2) % CLIENTS, line_p, random_wave());
+      expect_requests(line_p, 2, "line with a bad word 0 fetched once more");
+      read_counter(REG_ERR_DATA_COUNT, value);
+      if (value - data_errors < 1 || value - data_errors > 2) begin
+        model.fail($sformatf("round %0d: %0d data parity errors counted for one injected error", round,
+                             value - data_errors));
+      end
+      fetch_one((bank + 3) % CLIENTS, line_p, random_wave());
+      expect_requests(line_p, 2, "refetched line is clean");
+      expect_counter(REG_ERR_DATA_COUNT, value, "refetched line is clean");
+    end
+
+    // line y with a bad word 0 is the pseudo-LRU way of its set and a miss on z claims it before y is fetched
+    // again; the l2 answers y and then z after a gap
+    set_l2(6, 20, 100, 0, 0);
+    for (int gap = 0; gap <= 8; gap++) begin
+      int bank;
+      logic [47:0] set_lines [5];
+      bank = gap % BANKS;
+      for (int index = 0; index < 5; index++) begin
+        set_lines[index] = block_address(TAG_PARITY + 128 + 8 * gap + index, 20 + gap, bank, 0);
+      end
+
+      // ways 0 to 2 hold a, b and c, way 3 y; touching c and then a leaves way 3 as the pseudo-LRU way
+      for (int index = 0; index < 3; index++) begin
+        fetch_one(bank, set_lines[index], random_wave());
+      end
+      reg_write(REG_ERR_INJECT, 32'h2 | 32'(bank << 4));
+      fetch_one(bank, set_lines[3] + 48'h20, random_wave());
+      fetch_one(bank, set_lines[2] + 48'h20, random_wave());
+      fetch_one(bank, set_lines[0] + 48'h20, random_wave());
+      read_counter(REG_ERR_DATA_COUNT, data_errors);
+
+      model.l2_script.push_back(set_lines[3][47:6]);
+      model.l2_script.push_back(set_lines[4][47:6]);
+      model.l2_script_gap = gap;
+      void'(model.push_fetch(bank, with_noise(set_lines[4]), random_wave()));
+      repeat (20) @(posedge clk);
+      void'(model.push_fetch((bank + 1) % CLIENTS, with_noise(set_lines[3]), random_wave()));
+      wait_drain();
+      if (model.l2_script.size() != 0) begin
+        model.fail($sformatf("gap %0d: %0d scripted fills never requested", gap, model.l2_script.size()));
+        model.l2_script.delete();
+      end
+      expect_counter(REG_ERR_DATA_COUNT, data_errors + 1, "fetch of y in its claimed way");
+      for (int round = 0; round < 2; round++) begin
+        for (int index = 4; index >= 0; index--) begin
+          fetch_one((bank + index) % CLIENTS, set_lines[index] + 48'(32 * round), random_wave());
+        end
+      end
+    end
+
     // errors under traffic
     setup_overlay_and_patches(4);
     for (int round = 0; round < 8; round++) begin
@@ -1068,6 +1292,33 @@ module icache_tb;
   endtask
 
   // overlay, patches and commands
+
+  // the command's edge loads every watched ready with 0, and they rise again once the change is made
+  task automatic watch_command(int view, logic [CLIENTS-1:0] watched, bit contended);
+    bit any_ready;
+    do begin
+      @(posedge clk);
+      #(2 * SKEW);
+      any_ready = 0;
+      for (int client = 0; client < CLIENTS; client++) begin
+        any_ready |= watched[client] && cl_req_ready[client];
+      end
+    end while (any_ready);
+    model.command_edge_seen(cycle, view);
+    model.command_contended = contended;
+    if (trace) begin
+      $display("%0.3f ns command edge at cycle %0d", $realtime / 1ns, cycle);
+    end
+    do begin
+      @(posedge clk);
+      #(2 * SKEW);
+      any_ready = 0;
+      for (int client = 0; client < CLIENTS; client++) begin
+        any_ready |= watched[client] && cl_req_ready[client];
+      end
+    end while (!any_ready);
+    model.command_release_seen(cycle);
+  endtask
 
   task automatic feeder();
     feeder_done = 0;
@@ -1089,6 +1340,8 @@ module icache_tb;
     logic [31:0] data;
     logic [31:0] saved;
     int resp;
+    int view;
+    longint returned_before [CLIENTS];
     for (int client = 0; client < CLIENTS; client++) begin
       model.client_slots[client] = CREDIT_MAX;
     end
@@ -1181,7 +1434,8 @@ module icache_tb;
     wait_drain();
 
     // a command waits for every fetch issued before its edge, which is the edge that loads ready low;
-    // one client streams a patched line, an overlay block or a resident bank line into each kind
+    // one client streams a patched line, an overlay block or a resident bank line into each kind while client 0
+    // streams hits from another bank, and the idle clients' ready shows the edge
     set_clients(0, 0, 0);
     line_x = block_address(TAG_POOL + 5, 27, 0, 0);
     line_z = block_address(TAG_POOL + 4, 27, 3, 0);
@@ -1190,6 +1444,7 @@ module icache_tb;
     overlay_base_active = OVERLAY_BASE;
     fetch_one(1, line_z, random_wave());
     fetch_one(1, line_z + 48'h20, random_wave());
+    fetch_one(0, line_z - 48'h40, random_wave());
     for (int round = 0; round < 6; round++) begin
       case (round / 2)
         0: begin
@@ -1207,31 +1462,126 @@ module icache_tb;
       endcase
       for (int index = 0; index < 200; index++) begin
         void'(model.push_fetch(1, with_noise(addr + 48'(round / 2 == 1 ? 0 : 32 * (index % 2))), random_wave()));
+        void'(model.push_fetch(0, with_noise(line_z - 48'h40), random_wave()));
       end
       repeat (20 + round) @(posedge clk);
-      model.command_view = model.views.size();
+      view = model.views.size();
       fork
         case (round / 2)
           0: command(OP_PATCH_COMMIT, 6);
           1: command(OP_OVERLAY_UPDATE, 0, overlay_blocks[2]);
           default: command(OP_INVALIDATE_ALL);
         endcase
-        begin
-          do begin
-            @(posedge clk);
-            #(2 * SKEW);
-          end while (cl_req_ready[1]);
-          model.command_edge = cycle;
-          if (trace) begin
-            $display("%0.3f ns command edge at cycle %0d, %0d fetches of client 1 outstanding", $realtime / 1ns, cycle,
-                     model.outstanding[1].size());
-          end
-        end
+        watch_command(view, 4'b1100, 1);
       join
       wait_command_done();
       wait_drain();
-      model.command_edge = -1;
+      model.command_watch_end();
     end
+
+    // a miss to a slow l2 issued just before the command's edge holds an invalidate or a patch commit of its line
+    // until it returns; the fetch is let go at a different point of the crossing in each round
+    set_l2(150, 150, 100, 0, 0);
+    for (int round = 0; round < 32; round++) begin
+      bit patch;
+      patch = round >= 16;
+      line_x = block_address(TAG_COLD + 300 + round, 11, 1, 0);
+      if (patch) begin
+        patch_program(8, line_x, 2, 16'h0, 16'h0, model.random.block(), model.random.block(), 0);
+      end else begin
+        model.rewrite_line(line_x[47:6]);
+        reg_write(REG_CMD_ADDR_LO, {line_x[31:6], 6'h0});
+        reg_write(REG_CMD_ADDR_HI, {16'h0, line_x[47:32]});
+      end
+      model.client_hold[2] = 1;
+      void'(model.push_fetch(2, with_noise(line_x), random_wave()));
+      view = model.views.size();
+      fork
+        command(patch ? OP_PATCH_COMMIT : OP_INVALIDATE_LINE, 8);
+        watch_command(view, 4'b1111, 0);
+        begin
+          repeat (round % 16) @(posedge clk);
+          model.client_hold[2] = 0;
+        end
+      join
+      if (trace) begin
+        $display("%0.3f ns round %0d: fetch of %h accepted %0d cycles before the command's edge", $realtime / 1ns, round,
+                 line_x, model.command_edge - model.accept_history[2][model.accept_history[2].size() - 1]);
+      end
+
+      // fetches after the commit are patched and come back before a slow fill could
+      if (patch) begin
+        for (int index = 0; index < 4; index++) begin
+          void'(model.push_fetch(2, with_noise(line_x + 48'(32 * (index % 2))), random_wave()));
+        end
+      end
+      wait_command_done();
+      wait_drain();
+      model.command_watch_end();
+    end
+    set_l2(6, 20, 100, 0, 0);
+
+    // client 0 stops returning credits with its fetch buffer full and one more fetch in ingress; a patch commit
+    // completes and the other clients go on being served, client 1 from the same bank
+    line_x = block_address(TAG_COLD + 400, 13, 0, 0);
+    line_z = block_address(TAG_COLD + 401, 14, 0, 0);
+    addr = block_address(TAG_COLD + 402, 13, 2, 0);
+    fetch_one(0, line_x, random_wave());
+    fetch_one(1, line_z, random_wave());
+    fetch_one(2, addr, random_wave());
+    fetch_one(3, addr + 48'h40, random_wave());
+    model.client_starve[0] = 1;
+    returned_before[0] = model.returned[0];
+    for (int index = 0; index < CREDIT_MAX; index++) begin
+      void'(model.push_fetch(0, with_noise(line_z + 48'(32 * (index % 2))), random_wave()));
+    end
+    void'(model.push_fetch(0, with_noise(line_x), random_wave()));
+    repeat (100) @(posedge clk);
+    if (model.returned[0] - returned_before[0] != CREDIT_MAX || model.outstanding[0].size() != 1) begin
+      model.fail($sformatf("client 0 with %0d credits: %0d returned, %0d outstanding", CREDIT_MAX,
+                           model.returned[0] - returned_before[0], model.outstanding[0].size()));
+    end
+    for (int client = 1; client < CLIENTS; client++) begin
+      for (int index = 0; index < 1500; index++) begin
+        case (client)
+          1: void'(model.push_fetch(client, with_noise(line_z + 48'(32 * (index % 2))), random_wave()));
+          2: void'(model.push_fetch(client, with_noise(addr), random_wave()));
+          default: void'(model.push_fetch(client, with_noise(addr + 48'h40), random_wave()));
+        endcase
+      end
+    end
+    repeat (20) @(posedge clk);
+    for (int client = 0; client < CLIENTS; client++) begin
+      returned_before[client] = model.returned[client];
+    end
+    patch_program(10, line_x, 0, 16'h0, 16'h0, model.random.block(), model.random.block(), 0);
+    view = model.views.size();
+    fork
+      command(OP_PATCH_COMMIT, 10);
+      watch_command(view, 4'b0001, 1);
+    join
+    wait_command_done();
+    model.command_watch_end();
+    for (int client = 1; client < CLIENTS; client++) begin
+      if (model.returned[client] - returned_before[client] < 100) begin
+        model.fail($sformatf("client %0d: %0d returns while client 0 held no credit", client,
+                             model.returned[client] - returned_before[client]));
+      end
+      returned_before[client] = model.returned[client];
+    end
+    repeat (50) @(posedge clk);
+    for (int client = 1; client < CLIENTS; client++) begin
+      if (model.returned[client] - returned_before[client] < 40) begin
+        model.fail($sformatf("client %0d: %0d returns in 50 cycles after the commit", client,
+                             model.returned[client] - returned_before[client]));
+      end
+    end
+    if (model.returned[0] != returned_before[0] || model.outstanding[0].size() != 1) begin
+      model.fail("client 0 was served without a credit");
+    end
+    model.client_starve[0] = 0;
+    wait_drain();
+    fetch_one(0, line_x, random_wave());
 
     // a command held pending by a slow l2
     set_l2(700, 700, 100, 0, 0);
@@ -1305,6 +1655,38 @@ module icache_tb;
     reg_check(REG_ERR_INJECT);
     reg_check(REG_STAGE0);
     expect_counter(REG_ERR_TAG_COUNT, 0, "write to a read-only counter");
+
+    // every overlay block holds its own data
+    overlay_control(OVERLAY_BASE, 1);
+    overlay_base_active = OVERLAY_BASE;
+    for (int block = 0; block < OVERLAY_BLOCKS; block++) begin
+      overlay_block_write(block, model.random.block());
+    end
+    for (int block = 0; block < OVERLAY_BLOCKS; block++) begin
+      void'(model.push_fetch(block % CLIENTS, with_noise(OVERLAY_BASE + 48'(32 * block)), random_wave()));
+    end
+    wait_drain();
+
+    // every patch entry and slot, written while all clients keep the line server busy with overlay fetches
+    for (int client = 0; client < CLIENTS; client++) begin
+      for (int index = 0; index < 1000; index++) begin
+        void'(model.push_fetch(client, with_noise(OVERLAY_BASE + 48'(32 * model.random.below(OVERLAY_BLOCKS))),
+                               random_wave()));
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int entry = 0; entry < PATCH_ENTRIES; entry++) begin
+        addr = block_address(TAG_COLD + 500 + entry, entry, entry % BANKS, 0);
+        patch_program(entry, addr, entry % CLIENTS, 16'(entry), 16'hFFFF, model.random.block(), model.random.block());
+      end
+    end
+    wait_drain();
+    for (int entry = 0; entry < PATCH_ENTRIES; entry++) begin
+      addr = block_address(TAG_COLD + 500 + entry, entry, entry % BANKS, 0);
+      void'(model.push_fetch(entry % CLIENTS, with_noise(addr), 16'(entry)));
+      void'(model.push_fetch(entry % CLIENTS, with_noise(addr + 48'h20), 16'(entry)));
+    end
+    wait_drain();
 
     // pipelined accesses, another slave's wait states, selection without a transfer
     for (int round = 0; round < 8; round++) begin
