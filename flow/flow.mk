@@ -11,7 +11,7 @@ floorplan: $(BANK_DIR)/2_pdn.odb $(TOP_DIR)/2_pdn.odb
 place_bank: $(BANK_DIR)/3_place.odb
 bank_views: $(BANK_DIR)/icache_bank.lef $(BANK_DIR)/icache_bank_SS.lib $(BANK_DIR)/icache_bank_TT.lib $(BANK_DIR)/icache_bank_FF.lib
 place: $(BANK_DIR)/3_place.odb bank_views $(TOP_DIR)/3_place.odb pictures
-pictures: $(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png
+pictures: $(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png $(TOP_DIR)/3_place_congestion.png
 
 # each stage reruns when its scripts change, or when the database it starts from is rebuilt
 # usage: $(eval $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS,SOURCES))
@@ -38,15 +38,16 @@ $(BANK_DIR)/icache_bank_%.lib: $(BANK_DIR)/timing_model.sha $(BANK_DIR)/3_place.
 # top level, with four bank abstracts
 $(eval $(call flow_stage,icache,2_floorplan,floorplan.tcl,$(TOP_DIR)/1_synth.v $(BANK_DIR)/icache_bank.lef,flow/scan/scan_swap.tcl))
 $(eval $(call flow_stage,icache,2_pdn,pdn.tcl,$(TOP_DIR)/2_floorplan.odb,))
-# the top's global placement now and then diverges (GPL-0305) at one density and not at another, so it gets a second try
 $(TOP_DIR)/3_place.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setup.tcl flow/icache/place.tcl constraints/icache.func.sdc flow/scan/scan_stitch.tcl)
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sha $(TOP_DIR)/2_pdn.odb $(BANK_DIR)/icache_bank_SS.lib
-	$(FLOW_RUN) -log $(TOP_DIR)/3_place.log flow/icache/place.tcl || \
-	PLACE_DENSITY=0.75 $(FLOW_RUN) -log $(TOP_DIR)/3_place.retry.log flow/icache/place.tcl
+	$(FLOW_RUN) -log $(TOP_DIR)/3_place.log flow/icache/place.tcl
 
-# pictures of the placed levels, drawn without a display
+# pictures of the placed levels, drawn without a display, and the overflow of the top's global route
 %/3_place.png: %/3_place.odb scripts/layout_picture.tcl
 	DB=$< PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+
+%/3_place_congestion.png: %/3_place.odb scripts/layout_picture.tcl
+	DB=$< CONGESTION=$*/3_place.congestion.rpt PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
 
 # floorplan and scan targets of the placed levels
 check_floorplan_bank: $(BANK_DIR)/3_place.odb

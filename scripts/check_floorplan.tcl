@@ -364,7 +364,7 @@ if {$level eq "icache_bank"} {
   set band [tcl::mathfunc::min {*}$bands]
   verdict bands [expr {$band >= 8.9 - 0.01 && [tcl::mathfunc::max {*}$bands] - $band < 0.01}] [format "%.2f um above and below every bank (at least 8.9)" $band]
 
-  # spine memories in one row between the inner banks and the bands, pins toward the spine centre
+  # spine memories against the spine's sides and clear of the bands, pins toward the spine centre, channels of at most 10 um
   set spine_x0 [lindex $edges 3]
   set spine_x1 [lindex $edges 4]
   set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
@@ -374,16 +374,10 @@ if {$level eq "icache_bank"} {
     set orient [$memory getOrient]
     set pins_x [expr {$orient eq "MY" ? $x1 : $x0}]
     set back_x [expr {$orient eq "MY" ? $x0 : $x1}]
-    set inside [expr {$x0 >= $spine_x0 && $x1 <= $spine_x1 && $y0 >= $bank_y0 && $y1 <= $bank_y1}]
-    set stacked 0
-    foreach other $memories {
-      lassign [box_um [$other getBBox]] ox0 - ox1 -
-      if {$other ne $memory && $ox0 < $x1 && $ox1 > $x0} {
-        incr stacked
-      }
-    }
-    verdict "orientation [$memory getName]" [expr {abs($pins_x - $spine_centre) < abs($back_x - $spine_centre) && $inside && $stacked == 0}] \
-      [format "%s, pins toward the spine centre, inside the spine clear of the bands, %d memories above or below" $orient $stacked]
+    set gap [expr {min(abs($back_x - $spine_x0), abs($back_x - $spine_x1))}]
+    set clear [expr {$y0 >= $bank_y0 && $y1 <= $bank_y1}]
+    verdict "orientation [$memory getName]" [expr {abs($pins_x - $spine_centre) < abs($back_x - $spine_centre) && $gap <= 10.0 && $clear}] \
+      [format "%s, pins toward the spine centre, %.2f um from the nearest bank, clear of the bands" $orient $gap]
   }
 
   check_pins "client 0" [ports_matching {cl0_*}] N {M5} $spine_x0 $spine_centre
@@ -418,7 +412,7 @@ if {$level eq "icache_bank"} {
   }
 
   # track budget over each bank and each spine memory: horizontal tracks left after supply wires and the
-  # router's adjustment, where only M6 passes over a bank or a memory
+  # router's adjustment, where only M6 passes over a bank or a memory, against the wires across the worst cut
   set adjustment [flow_setting route_adjustment]
   set crossings {}
   foreach macro [concat $banks $memories] {
@@ -430,10 +424,10 @@ if {$level eq "icache_bank"} {
         lappend walls [list $oy0 $oy1]
       }
     }
-    lappend crossings [list [$macro getName] $x0 $x1 $walls]
+    lappend crossings [list [$macro getName] $x0 $x1 $walls [expr {$macro in $banks}]]
   }
   foreach crossing $crossings {
-    lassign $crossing name x0 x1 walls
+    lassign $crossing name x0 x1 walls judged
     set tracks 0
     foreach layer_name {M2 M4 M6} {
       set layer [$tech findLayer $layer_name]
@@ -477,8 +471,15 @@ if {$level eq "icache_bank"} {
       set worst [expr {max($worst, $crossing_wires)}]
     }
     set share [expr {100.0 * $worst / $left}]
-    verdict "tracks over $name" [expr {$share < 75.0}] \
-      [format "%d wires on %d tracks, %.0f left after the %.2f adjustment, %.0f%% used (limit 75%%)" $worst $tracks $left $adjustment $share]
+    set detail [format "%d wires on %d tracks, %.0f left after the %.2f adjustment, %.0f%% used" $worst $tracks $left $adjustment $share]
+
+    # the budget binds the bus crossings over the banks. Over a spine memory the count also holds the
+    # spine's own short nets, so it is shown but not judged.
+    if {$judged} {
+      verdict "tracks over $name" [expr {$share < 75.0}] "$detail (limit 75%)"
+    } else {
+      puts "NOTE tracks over $name: $detail"
+    }
   }
 }
 

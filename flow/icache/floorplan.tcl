@@ -40,11 +40,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# a 7 um band above and below the banks, and x steps of 0.432 um, a whole number of sites and of M5 pitches
+# a 9 um band above and below the banks, and x steps of 0.432 um, a whole number of sites and of M5 pitches
 set row_height 0.27
 set site_step 0.432
 set margin 1.08
-set band_rows 26
+set band_rows 33
 set band [expr {$band_rows * $row_height}]
 set core_height [expr {$bank_height + 2 * $band}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -54,11 +54,11 @@ set west_end 10.8
 set east_end 12.96
 set channel 8.208
 
-# the spine holds its memories and nearly all of the top's logic, at 65% density outside the memories' halos and strips
+# the spine holds its memories and nearly all of the top's logic, at 65% density outside the memories' halos and pin strips
 set halo 1.0
-set hold_strip 1.5
+set pin_strip 4.0
 set spine_density 0.65
-set spine [expr {($memory_area + $cell_area / $spine_density) / $core_height + 2 * ($halo + $hold_strip)}]
+set spine [expr {($memory_area + $cell_area / $spine_density) / $core_height + 2 * ($halo + $pin_strip)}]
 set spine [expr {ceil($spine / $site_step) * $site_step}]
 set core_width [expr {$west_end + $east_end + 4 * $bank_width + 4 * $channel + $spine}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -82,7 +82,8 @@ foreach bank [lrange $banks 2 3] {
   set x [expr {$x + $bank_width + $channel}]
 }
 
-# overlay memories stacked against the spine's west side, the patch memory against its east side, pins inward
+# overlay memories stacked against the spine's west side, the patch memory against its east side, pins inward.
+# None stands in the middle of the spine, where the most east-west wires cross.
 set centre_y [expr {$die_height / 2}]
 set y [expr {round(($centre_y - $memory_height) / $row_height) * $row_height}]
 foreach memory $overlays {
@@ -92,8 +93,9 @@ foreach memory $overlays {
 set y [expr {round(($centre_y - $memory_height / 2) / $row_height) * $row_height}]
 place_macro -macro_name [$patch getName] -location [list [expr {$spine_x1 - $memory_width}] $y] -orientation R0
 
+# the strip along each memory's pin edge is wider than in the bank, because its 500 pins also need room to escape
 foreach memory $memories {
-  reserve_pin_strip $memory $halo $hold_strip
+  reserve_pin_strip $memory $halo $pin_strip
 }
 
 # the bands and channels beside the banks are kept for repeaters and the clock tree

@@ -19,10 +19,15 @@ set mesh_pitch_m8 [expr {($bank_y1 - $bank_y0 - 2 * $inset - $pair) / 8}]
 set mesh_offset_m8 [expr {$bank_y0 + $inset + $row_width / 2 - $core_y0}]
 
 # rails, cell straps and the M8 and M9 mesh
+# the cell straps in the bands cross no M8 row, so they run out to an M8 and M9 ring in the die margin. Left
+# alone, pdngen joins them by an extra M8 pair inside each band, whose via stacks cut the bands' M6.
 define_pdn_grid -name core
+add_pdn_ring -grid core -layers {M8 M9} -widths [list $row_width $row_width] -spacings [list $row_spacing $row_spacing] \
+  -core_offsets {0.06 0.06}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
+  -extend_to_core_ring
 add_pdn_stripe -grid core -layer M8 -width $row_width -spacing $row_spacing -pitch $mesh_pitch_m8 \
   -offset $mesh_offset_m8 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch_m9 \

@@ -10,8 +10,11 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
 
 # the placer's buffering on the long strip nets sets the placed slack, so it stays timing driven. Its second
-# buffering pass comes at 40% overflow, because the default pass near 20% left the placer diverging (GPL-0305).
-global_placement -timing_driven -timing_driven_net_reweight_overflow {64 40} -density [env_or PLACE_DENSITY 0.65]
+# buffering pass comes at 40% overflow, and its step grows by at most 2% an iteration.
+# It stops at 25% overflow and leaves the rest to legalization. The buffers of its timing passes belong in the
+# blocked bands and channels, and past that point it diverges (GPL-0305) or rolls back to about 25% anyway.
+global_placement -timing_driven -timing_driven_net_reweight_overflow {64 40} -max_phi_coef 1.02 -overflow 0.25 \
+  -density 0.65
 
 source $scan_dir/scan_stitch.tcl
 

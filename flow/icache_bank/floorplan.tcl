@@ -67,7 +67,8 @@ tapcell -distance 40 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # ports on M5 over the logic column: requests and returns toward the spine end, fills and misses toward the L2 end
-# the upper half of the return data leaves on the north edge, so the top's return buses use both bands
+# the upper half of the return data leaves on the north edge, so the top's return buses use both bands. Both halves
+# sit in the spine half of the column, so the returns leave the bank short of the other bank's buses over it.
 set column_lo [expr {$data_width + 0.5}]
 set column_hi [expr {$width - $data_width - 0.5}]
 set straps [strap_ranges 0 $width $strap_offset $strap_pitch $strap_width $strap_spacing]
@@ -77,7 +78,8 @@ set south_data [lrange [ports_matching ret_data*] 0 127]
 place_pin_row [concat $north_data [ports_matching {req_* cmd_valid cmd_op cmd_tag* cmd_set* inject_* cmd_done bank_idle init_done err_* scan_en rst_n scan_in* scan_out*}]] \
   N M5 $column_lo [expr {$centre - 0.3}] $straps
 place_pin_row [ports_matching {fill_*}] N M5 [expr {$centre + 0.3}] $column_hi $straps
-place_pin_row [concat $south_data [ports_matching {ret_head* ret_next* ret_wave* ret_tag* ret_set* ret_half ret_pop miss_*}]] \
-  S M5 $column_lo $column_hi $straps
+place_pin_row [concat $south_data [ports_matching {ret_head* ret_next* ret_wave* ret_tag* ret_set* ret_half ret_pop}]] \
+  S M5 $column_lo [expr {$centre - 0.3}] $straps
+place_pin_row [ports_matching {miss_*}] S M5 [expr {$centre + 0.3}] $column_hi $straps
 
 write_db $build_dir/2_floorplan.odb

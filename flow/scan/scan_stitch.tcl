@@ -36,20 +36,28 @@ proc scan_clock_port {iterm} {
     error "scan stitch: clock of [[$iterm getInst] getName] has no driver"
 }
 
-# the flop whose D a net reaches, directly or through one inverter
+# the flop whose D a net reaches, directly or through the buffers and inverters that placement may add
 proc scan_follower {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "D"} {
-            return $inst
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net in $seen} {
+            continue
         }
-        if {[string match INV* $master_name] && [$iterm isInputSignal]} {
-            set inverted [[$inst findITerm Y] getNet]
-            foreach load [$inverted getITerms] {
-                if {[string match SDFH* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-                    return [$load getInst]
-                }
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV)} $master_name]} {
+                lappend queue [[$inst findITerm Y] getNet]
             }
         }
     }
@@ -113,6 +121,7 @@ dict for {port flops} $domains {
     # a first stage is followed by its own second stage, so its output feeds
     # nothing but that flop and no chain ends on it.
     set first_stages {}
+    set second_stages {}
     foreach inst $order {
         if {[string match *stage1_reg [$inst getName]]} {
             set second [scan_follower [[$inst findITerm QN] getNet]]
@@ -122,8 +131,37 @@ dict for {port flops} $domains {
             set order [lsearch -all -inline -not -exact $order $second]
             set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
             lappend first_stages $inst
+            lappend second_stages $second
         }
     }
+
+    # chain ends at the ports
+    # each chain ends at the flop nearest its scan_out pin and starts at the one
+    # nearest its scan_in pin, because scan_out is held to a functional output
+    # budget. Synchronizer stages never serve as ends, so their pairs stay whole.
+    set ends [dict create]
+    foreach side {out in} {
+        foreach chain $chains {
+            set pin [scan_port_centre $scan_block "scan_$side\[$chain\]"]
+            set nearest ""
+            foreach inst $order {
+                if {$inst in $first_stages || $inst in $second_stages} {
+                    continue
+                }
+                set distance [scan_distance $pin [scan_centre $inst]]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $inst
+                    set nearest_distance $distance
+                }
+            }
+            if {$nearest eq ""} {
+                error "scan stitch: no flop on $port is free to end chain $chain at scan_$side"
+            }
+            dict set ends $chain $side $nearest
+            set order [lsearch -all -inline -not -exact $order $nearest]
+        }
+    }
+    set count [llength $order]
 
     # equal runs, with no cut right after a first stage
     set cuts {}
@@ -144,11 +182,15 @@ dict for {port flops} $domains {
         set scan_in_name "scan_in\[$chain\]"
         set scan_out_name "scan_out\[$chain\]"
 
-        # the run goes whichever way puts its ends nearer the chain's ports
+        # the run goes whichever way puts its ends nearer the chain's end flops
         set entry [scan_port_centre $scan_block $scan_in_name]
         set exit [scan_port_centre $scan_block $scan_out_name]
-        set forward [expr {[scan_distance $entry [scan_centre [lindex $run 0]]] + [scan_distance [scan_centre [lindex $run end]] $exit]}]
-        set backward [expr {[scan_distance $entry [scan_centre [lindex $run end]]] + [scan_distance [scan_centre [lindex $run 0]] $exit]}]
+        set first [dict get $ends $chain in]
+        set last [dict get $ends $chain out]
+        set head [scan_centre $first]
+        set tail [scan_centre $last]
+        set forward [expr {[scan_distance $head [scan_centre [lindex $run 0]]] + [scan_distance [scan_centre [lindex $run end]] $tail]}]
+        set backward [expr {[scan_distance $head [scan_centre [lindex $run end]]] + [scan_distance [scan_centre [lindex $run 0]] $tail]}]
         if {$backward < $forward} {
             set run [lreverse $run]
             foreach inst $first_stages {
@@ -158,6 +200,7 @@ dict for {port flops} $domains {
                 }
             }
         }
+        set run [concat [list $first] $run [list $last]]
 
         # stitch: scan_in, each QN to the next SI, last QN to scan_out
         set previous [[$scan_block findBTerm $scan_in_name] getNet]
@@ -204,8 +247,9 @@ dict for {port flops} $domains {
             odb::dbNet_destroy $tie
         }
 
-        lappend summary [format "chain %2d on %-8s %5d flops, %d inversions, about %.0f um of wire" \
-            $chain $port $length $length [ord::dbu_to_microns $wire]]
+        lappend summary [format "chain %2d on %-8s %5d flops, %d inversions, about %.0f um of wire, ends %.1f and %.1f um from its ports" \
+            $chain $port $length $length [ord::dbu_to_microns $wire] \
+            [ord::dbu_to_microns [scan_distance $entry $head]] [ord::dbu_to_microns [scan_distance $tail $exit]]]
     }
 }
 
