@@ -12,6 +12,9 @@ if {![info exists ::env(CONGESTION)]} {
   # cells shorter than a pixel are not drawn, so the long strip gets at least five pixels per micron
   set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   set pixels [expr {max(1600, int($die_width * 5))}]
+  if {[info exists ::env(PIXELS)]} {
+    set pixels $::env(PIXELS)
+  }
   save_image -width $pixels {*}$options $::env(PICTURE)
   exit
 }
