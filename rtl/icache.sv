@@ -76,7 +76,7 @@ module icache (
 );
 
   logic                cache_rst_n;
-  logic                bank_rst_n;
+  logic [3:0]          bank_rst_n;
   logic                fabric_rst_n;
   logic                cache_up;
   logic [3:0]          req_valid;
@@ -335,7 +335,7 @@ module icache (
   // banks
   icache_bank u_bank0 (
     .clk             (clk),
-    .rst_n           (bank_rst_n),
+    .rst_n           (bank_rst_n[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0]),
@@ -382,7 +382,7 @@ module icache (
 
   icache_bank u_bank1 (
     .clk             (clk),
-    .rst_n           (bank_rst_n),
+    .rst_n           (bank_rst_n[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:4]),
     .scan_out        (scan_out[7:4]),
@@ -429,7 +429,7 @@ module icache (
 
   icache_bank u_bank2 (
     .clk             (clk),
-    .rst_n           (bank_rst_n),
+    .rst_n           (bank_rst_n[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
@@ -476,7 +476,7 @@ module icache (
 
   icache_bank u_bank3 (
     .clk             (clk),
-    .rst_n           (bank_rst_n),
+    .rst_n           (bank_rst_n[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12]),

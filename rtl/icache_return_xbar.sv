@@ -20,14 +20,18 @@ module icache_return_xbar (
   logic [3:0][4:0] grant_next;
   logic [3:0][4:0] grant;
   logic [4:0]      pop_next;
+  logic [3:0]      spine_pop;
   logic [3:0]      egress_clk;
 
   // a source being popped offers its next entry instead of its head
   for (genvar c = 0; c < 4; c++) begin : g_candidate
-    for (genvar s = 0; s < 5; s++) begin : g_source
-      assign candidate[c][s] = src_pop[s] ? src_next_valid[s] & (src_next_client[s] == 2'(c))
-                                          : src_head_valid[s] & (src_head_client[s] == 2'(c));
+    for (genvar s = 0; s < 4; s++) begin : g_bank
+      assign candidate[c][s] = spine_pop[s] ? src_next_valid[s] & (src_next_client[s] == 2'(c))
+                                            : src_head_valid[s] & (src_head_client[s] == 2'(c));
     end
+
+    assign candidate[c][4] = src_pop[4] ? src_next_valid[4] & (src_next_client[4] == 2'(c))
+                                        : src_head_valid[4] & (src_head_client[4] == 2'(c));
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_client
@@ -43,15 +47,34 @@ module icache_return_xbar (
 
   assign pop_next = grant_next[0] | grant_next[1] | grant_next[2] | grant_next[3];
 
+  // pop registers
+  // Each bank pop is held twice, in src_pop for the bank port and in spine_pop for the arbiters,
+  // so that neither copy has to cross the strip both ways. keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      src_pop <= '0;
+    end else begin
+      src_pop <= pop_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_pop <= '0;
+    end else begin
+      spine_pop <= pop_next[3:0];
+    end
+  end
+
   // grant register (E6)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
-      src_pop <= '0;
       ret_valid <= '0;
     end else begin
       grant <= grant_next;
-      src_pop <= pop_next;
       for (int c = 0; c < 4; c++) begin
         ret_valid[c] <= grant[c] != 5'd0;
       end
@@ -91,6 +114,7 @@ module icache_return_xbar (
       for (int s = 0; s < 5; s++) begin
         assert (!src_pop[s] || src_head_valid[s]);
       end
+      assert (spine_pop == src_pop[3:0]);
     end
   end
 
