@@ -41,7 +41,7 @@ foreach inst [$scan_block getInsts] {
 
 # only the reset synchronizers stay outside the chains
 foreach name $kept {
-    if {![string match *stage?_reg $name]} {
+    if {![regexp {stage[0-9](\\?\[[0-9]+\\?\])?_reg$} $name]} {
         error "scan swap: $name has an asynchronous reset but is no reset synchronizer stage"
     }
 }

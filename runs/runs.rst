@@ -1,0 +1,103 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner with
+the placement's wire estimates and ideal clocks unless the stage says
+otherwise. Figures that rest on the SRAMs' typical-only Liberty and on the
+abstract bank views are estimates. A dash means the stage did not produce
+the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 16 9 9 9 10 7 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth-01-mapping``
+     - bank
+     - synthesis, quick placement
+     - -62
+     - -0.66
+     - not timed
+     - not routed
+     - not run
+     - 5,102 (with SRAMs)
+   * - ``bench-01-rq-depth``
+     - both
+     - RTL bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 5,455 bank (depth 6)
+   * - ``place-01-first``
+     - bank
+     - placement, global route
+     - +18
+     - 0
+     - not timed
+     - 0
+     - not run
+     - about 2,502 cells
+   * - ``place-01-first``
+     - top
+     - placement, global route
+     - -316
+     - -9.8
+     - not timed
+     - 12,606
+     - not run
+     - about 6,547 cells
+   * - ``place-02-row``
+     - top
+     - placement, global route
+     - -317
+     - -2.4
+     - not timed
+     - 26,913
+     - not run
+     - not recorded
+   * - ``place-03-bands``
+     - top
+     - placement, global route
+     - see record
+     - see record
+     - not timed
+     - 3,916
+     - not run
+     - not recorded
+   * - ``place-04-final``
+     - bank
+     - placement, global route
+     - +60
+     - 0
+     - not timed
+     - 0
+     - not run
+     - see record
+   * - ``place-04-final``
+     - top
+     - placement, global route
+     - -264
+     - -11.9
+     - not timed
+     - 4,250
+     - not run
+     - 18,227 cells flat, both levels
+   * - ``bank-01-clock-route``
+     - bank (depth 4)
+     - clock tree, global route, detailed route stopped
+     - +0.6 at global route
+     - 0
+     - +6.0 at global route
+     - 0
+     - 1,018 router violations when stopped
+     - 6,011 cells after the tree

@@ -16,7 +16,27 @@ open item stands in `signoff/pending` and `tb/pending`.
 
 ## Targets and results
 
-FIGURES_TABLE
+Each figure names the run or check that measured it. Timing is at the SS
+corner after placement, with wire estimates and ideal clocks, on the bank's
+placed timing view and the SRAMs' typical-only Liberty, so every timing,
+area and power figure of the layout is an estimate until the routed sign-off
+runs exist.
+
+| target | requirement | measured | source |
+|---|---|---|---|
+| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, `signoff run --only bench` |
+| hit latency, port to port | at most 8 cycles | 8 cycles | bench `+test=workload` |
+| bank cells | about 22,000, at most 44,000 | 16,074 synthesized (`RQ_DEPTH` 6) | `runs/bench-01-rq-depth.rst` |
+| top cells | about 18,000, at most 36,000 | 34,304 synthesized | `make synth` |
+| strip as placed | about 106,000 cells, 27 SRAMs | 105,568 cells, 27 SRAMs | `scripts/vt_mix.py` on `place-04-final` |
+| SLVT share | at most 25% of cells | 8.3% over the strip | `scripts/vt_mix.py` on `place-04-final` |
+| flat utilization | 53% at the start | 47.9% (die 634.6 x 118.5 um) | `scripts/flat_utilization.tcl` on `place-04-final` |
+| track use over the inner banks | under 75% | 75% and 70% (floorplan check), 61% and 57% (pin-box count) | `runs/place-04-final.rst` |
+| bank setup slack, placed | no worse than -47 ps | +60 ps | `runs/place-04-final.rst` |
+| top setup slack, placed | no worse than -47 ps | -264 ps (before the pop and reset copies) | `runs/place-04-final.rst` |
+| top global-route overflow | none | 4,250 | `runs/place-04-final.rst` |
+| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches (depth 4) | `signoff run --only coverage` |
+| insertion delay, skew, hold closure, IR drop | requirement 9 and 8 | not measured: no clock tree at the top, bank routing unfinished | `runs/bank-01-clock-route.rst` |
 
 ## Layout of the repository
 
