@@ -101,3 +101,12 @@ the figure.
      - 0
      - 1,018 router violations when stopped
      - 6,011 cells after the tree
+   * - ``place-05-copies``
+     - top
+     - placement, global route
+     - -271
+     - -6.2
+     - not timed
+     - 3,529
+     - not run
+     - not recorded

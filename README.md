@@ -33,8 +33,8 @@ runs exist.
 | flat utilization | 53% at the start | 47.9% (die 634.6 x 118.5 um) | `scripts/flat_utilization.tcl` on `place-04-final` |
 | track use over the inner banks | under 75% | 75% and 70% (floorplan check), 61% and 57% (pin-box count) | `runs/place-04-final.rst` |
 | bank setup slack, placed | no worse than -47 ps | +60 ps | `runs/place-04-final.rst` |
-| top setup slack, placed | no worse than -47 ps | -264 ps (before the pop and reset copies) | `runs/place-04-final.rst` |
-| top global-route overflow | none | 4,250 | `runs/place-04-final.rst` |
+| top setup slack, placed | no worse than -47 ps | -271 ps, TNS -6.2 ns (AHB read-back mux) | `runs/place-05-copies.rst` |
+| top global-route overflow | none | 3,529 | `runs/place-05-copies.rst` |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches (depth 4) | `signoff run --only coverage` |
 | insertion delay, skew, hold closure, IR drop | requirement 9 and 8 | not measured: no clock tree at the top, bank routing unfinished | `runs/bank-01-clock-route.rst` |
 
