@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed against the requirements before design work
 began, and a second round of review found five more faults. The protocol
 models then found three faults in the plan, which changed the bank's
-architecture and were reviewed in the same way. Every row below is a fault
+architecture. They are entered here in the same form, and have not had a review
+by anyone outside the design work. Every row below is a fault
 shown with a concrete failing case. Each was fixed in the plan or in the
 specification, and the last column names the bench run (``+test=NAME`` of the
 top-level testbench), the protocol models (``make model``) or the layout run
@@ -135,7 +136,8 @@ Review of the plan
      - The pop from the top's grant register feeds the bank's issue rule in
        the same cycle, under its own port budget.
      - ``+test=workload`` (``FIGURE hit_bytes_per_cycle``, 136 GB/s), and a
-       recorded run at ``RQ_DEPTH`` = 2, which is not yet recorded
+       recorded run at ``RQ_DEPTH`` = 2 (``runs/bench-01-rq-depth.rst``, 64 bytes
+       per cycle)
    * - 13
      - The 260 ps bank latency is mostly buffer delay, which falls to about
        0.55 of its SS value at FF while the wire RC does not. One declared

@@ -902,7 +902,7 @@ spends one for each request it sends, and regains one for each ``req_credit``
 pulse. It never sends a request without a credit, so the four-entry request
 queue never overflows. The top sends nothing before ``init_done``.
 
-The return queue holds ``RQ_DEPTH`` entries (4, legal range 2 to 6). The top
+The return queue holds ``RQ_DEPTH`` entries (6, legal range 2 to 6). The top
 raises ``ret_pop`` only while ``ret_head_valid`` is high. The head advances at
 the end of a cycle with ``ret_pop`` high, and the bank's issue rule counts the
 freed entry in that same cycle. The entry behind the head becomes the head at

@@ -38,7 +38,7 @@ Organisation
    * - Modes
      - ``func`` and ``shift``
    * - Return-queue depth
-     - parameter ``RQ_DEPTH`` of ``icache_bank``, 4, legal 2 to 6
+     - parameter ``RQ_DEPTH`` of ``icache_bank``, 6, legal 2 to 6
 
 A fetch address is a 48-bit byte address.
 
@@ -217,7 +217,9 @@ cycle without a bank-side register. With ``RQ_DEPTH`` = 4 this sustains one
 fetch per bank per cycle, and with a registered pop each slot's loop would
 take five cycles and give 0.8 fetch per cycle. The bank drives the valid and
 client of its head and next entries from registers, so the top can grant one
-bank on consecutive cycles.
+bank on consecutive cycles. The bank is built with ``RQ_DEPTH`` = 6, the
+legal depth whose bank comes nearest the planned size
+(``runs/bench-01-rq-depth.rst``).
 
 Overlay and patch fetches are served by the line-SRAM server, a fifth return
 source at the top with the same head, next and pop interface. It loads its
