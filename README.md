@@ -72,6 +72,9 @@ sign-off checks of both levels. It ends with a line `N passed, N failed`.
 | `make synth` | both levels' netlists |
 | `make place` | floorplan, grid and placement of the bank, its views, and the top |
 | `make check_floorplan` | floorplan and scan targets of both placed levels |
+| `make cts_bank`, `make route_bank`, `make gds_bank` | the bank's clock tree, routing and GDS (the route has not yet finished on the current netlist) |
+| `make own_checks` | the project's own checks: reset simulation, scan shift, flat utilization, Vt mix, crossing tracks, flat timing, clock table |
+| `make signoff` | every level to GDS, then the sign-off command at both levels and the own checks; it fails today, because the top has no stages after placement |
 | `make model` | the Murphi models (outside CI, about 8 minutes) |
 | `make ci` | the CI run |
 
