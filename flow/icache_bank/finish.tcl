@@ -49,9 +49,15 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-# the kit has one RC set, which is read into each corner, since read once it leaves fast-corner hold a few ps off
-foreach corner $corners {
-  read_spef -corner [dict get $corner_names $corner] $build_dir/6_final.spef
+# the kit has one RC set, which is read into each corner, since read once it leaves fast-corner hold a few ps off.
+# the SDC is read again on these wires, because its port budgets count from the mean clock arrival on them
+foreach pass {1 2} {
+  foreach corner $corners {
+    read_spef -corner [dict get $corner_names $corner] $build_dir/6_final.spef
+  }
+  if {$pass == 1} {
+    read_sdc $sdc_file
+  }
 }
 report_design_area
 report_worst_slack -max
