@@ -21,3 +21,6 @@ $(TOP_DIR)/6_final.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setu
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_eco.odb $(wildcard $(BANK_DIR)/6_final.gds)
 	$(FLOW_RUN) -log $(TOP_DIR)/6_final.log flow/icache/finish.tcl
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.gds
+
+# the top's routing and ECO run at eight threads, which fixes their results
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_eco.odb $(TOP_DIR)/6_final.gds: private override THREADS = 8

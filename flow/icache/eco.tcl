@@ -4,11 +4,18 @@ read_db $build_dir/5_route.odb
 
 # constraints with the scan controls held at 0 or free. A later read_sdc keeps an earlier read's case
 # analysis, so freeing them also removes it.
+# The extracted wires are read again after it, since a load set after the parasitics is timed wrongly until
+# they are read once more.
 proc read_constraints {free} {
   set ::free_scan_controls $free
   read_sdc $::sdc_file
   if {$free} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  if {[info exists ::spef_file]} {
+    foreach corner $::corners {
+      read_spef -corner [dict get $::corner_names $corner] $::spef_file
+    }
   }
 }
 
@@ -139,9 +146,10 @@ proc net_pins {block} {
 # extracted wires, read into each corner
 proc extract_wires {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/5_eco.spef
+  set ::spef_file $::build_dir/5_eco.spef
+  write_spef $::spef_file
   foreach corner $::corners {
-    read_spef -corner [dict get $::corner_names $corner] $::build_dir/5_eco.spef
+    read_spef -corner [dict get $::corner_names $corner] $::spef_file
   }
 }
 
@@ -162,11 +170,12 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
     }
   }
 
-  # repair on the extracted wires; only new cells move
+  # repair on the extracted wires; only new cells move. Setup keeps a margin, because the new cells' nets
+  # have no extracted wires here and are timed short.
   global_route -start_incremental
   repair_design
   read_constraints 0
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN 15]
   read_constraints 1
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   join_regions
@@ -192,10 +201,24 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
     }
   }
   puts "$changed nets rerouted"
-  global_route -end_incremental -congestion_report_file $build_dir/5_eco.congestion.rpt
-  detailed_route -output_drc $build_dir/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  # the placement's congestion is still there, and without -allow_congestion the incremental route stops on it
+  global_route -end_incremental -allow_congestion -congestion_iterations 3 \
+    -congestion_report_file $build_dir/5_eco.congestion.rpt
+
+  # the router can stop on a pin that it finds no access to (DRT-1231), on nets that were not touched.
+  # Every signal wire is then taken off and routed again along the kept guides.
+  if {[catch {detailed_route -output_drc $build_dir/5_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "detailed route stopped: $message"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $build_dir/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  }
 
   extract_wires
+  read_constraints 1
   report_worst_slack -min
   read_constraints 0
   report_worst_slack -max

@@ -170,13 +170,15 @@ proc report_clock {label} {
     [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
 }
 
-# repair on global-route parasitics, setup in functional mode and hold with the scan controls free
+# slew and load repair on global-route parasitics. Setup is repaired in the ECO stage on extracted wires,
+# because here every inserted buffer reroutes its nets, and a first full repair had not ended after an hour.
 estimate_parasitics -global_routing
 report_clock "global route"
 report_worst_slack -max
 report_tns -max
 repair_design
-repair_timing -setup -repair_tns 100
+report_worst_slack -max
+report_tns -max
 
 # hold is repaired on the placement's wire estimate, because on global-route parasitics every inserted
 # buffer reroutes its nets, and 2,300 endpoints had not finished after 45 minutes
@@ -190,13 +192,14 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 read_constraints 0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
-# cells that legalization moves get new guides
-global_route -start_incremental
+# every net is routed again after legalization. The incremental route stops on the congestion that the
+# placement leaves (GRT-0232), since it takes no -allow_congestion, and started ahead of repair on the
+# placement's estimate it crashed in legalization (segmentation fault in addDirtyNet).
 join_regions
 clear_blocked
 detailed_placement -max_displacement {500 200}
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/5_route.incremental.rpt
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_route.incremental.rpt
 set overflow [congested_cells $build_dir/5_route.incremental.rpt]
 puts "global route after repair: $overflow congested cells"
 
