@@ -146,6 +146,15 @@ the figure.
      - 0
      - 2 router markers
      - 7.2% hold buffers
+   * - ``bank-04-eco-rounds``
+     - bank
+     - GDS, sign-off passed and recorded
+     - +27.8 extracted
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 7.3% hold buffers
    * - ``top-be-01-clock-trees``
      - top
      - clock trees, global route, repair stopped
