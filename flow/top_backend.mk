@@ -5,15 +5,16 @@ route_top: $(TOP_DIR)/5_eco.odb
 gds_top: $(TOP_DIR)/6_final.gds
 
 # top level after placement, with both corners loaded so that hold is repaired at each, and only in these stages
-TOP_BACKEND_STAGES := $(addprefix $(TOP_DIR)/,4_cts.odb 5_route.odb 5_eco.odb 6_final.gds)
+TOP_BACKEND_STAGES := $(addprefix $(TOP_DIR)/,4_cts.odb 5_groute.odb 5_route.odb 5_eco.odb 6_final.gds)
 $(TOP_BACKEND_STAGES): private export CORNERS = SS FF
 
 $(eval $(call flow_stage,icache,4_cts,clock.tcl,$(TOP_DIR)/3_place.odb $(BANK_DIR)/icache_bank_FF.lib,constraints/icache.func.sdc scripts/clock_targets.tcl))
 # the placement still leaves a global-route overflow, and the route stage routes on only when told to, so that
 # the strip reaches a layout whose misses can be listed. ALLOW_OVERFLOW=0 stops it at global route.
 ALLOW_OVERFLOW ?= 1
-$(TOP_DIR)/5_route.odb: private export ALLOW_OVERFLOW := $(ALLOW_OVERFLOW)
-$(eval $(call flow_stage,icache,5_route,route.tcl,$(TOP_DIR)/4_cts.odb,constraints/icache.func.sdc))
+$(TOP_DIR)/5_groute.odb: private export ALLOW_OVERFLOW := $(ALLOW_OVERFLOW)
+$(eval $(call flow_stage,icache,5_groute,groute.tcl,$(TOP_DIR)/4_cts.odb,constraints/icache.func.sdc))
+$(eval $(call flow_stage,icache,5_route,route.tcl,$(TOP_DIR)/5_groute.odb,))
 $(eval $(call flow_stage,icache,5_eco,eco.tcl,$(TOP_DIR)/5_route.odb,constraints/icache.func.sdc))
 
 # fill, netlist and the streamed layout come from one session, with the bank's layout when it exists
@@ -22,5 +23,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_eco.odb $(wildcard $
 	$(FLOW_RUN) -log $(TOP_DIR)/6_final.log flow/icache/finish.tcl
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.gds
 
-# the top's routing and ECO run at eight threads, which fixes their results
-$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_eco.odb $(TOP_DIR)/6_final.gds: private override THREADS = 8
+# the top's routing stages run at a fixed thread count, which fixes their results; detailed routing
+# takes fourteen, since it is most of the run and nothing else runs beside it
+$(TOP_DIR)/5_groute.odb $(TOP_DIR)/5_eco.odb $(TOP_DIR)/6_final.gds: private override THREADS = 8
+$(TOP_DIR)/5_route.odb: private override THREADS = 14

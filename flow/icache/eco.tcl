@@ -173,7 +173,12 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   # repair on the extracted wires; only new cells move. Setup keeps a margin, because the new cells' nets
   # have no extracted wires here and are timed short.
   global_route -start_incremental
-  repair_design
+
+  # inside an incremental route on a routed database repair_design can stop with RSZ-0074, and the
+  # timing repair then goes on without it
+  if {[catch {repair_design} message]} {
+    puts "repair_design stopped: $message"
+  }
   read_constraints 0
   repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN 15]
   read_constraints 1
@@ -205,16 +210,30 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   global_route -end_incremental -allow_congestion -congestion_iterations 3 \
     -congestion_report_file $build_dir/5_eco.congestion.rpt
 
-  # the router can stop on a pin that it finds no access to (DRT-1231), on nets that were not touched.
-  # Every signal wire is then taken off and routed again along the kept guides.
-  if {[catch {detailed_route -output_drc $build_dir/5_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    puts "detailed route stopped: $message"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # a pin with a single access point stops the router (DRT-1231) when a worker's box takes in the pin but
+  # not that point. the nets of that cell then lose their wires too and the route runs again, at most twice,
+  # since a full reroute of the top takes hours. the route stage leaves markers in the congested band,
+  # which each iteration here works on again, so it stops after as many iterations as the route stage.
+  set stops 0
+  while {[catch {tee -variable route_log [list detailed_route -output_drc $build_dir/5_eco.drc.rpt -droute_end_iter [env_or ROUTE_ITERATIONS 6] -verbose 1]}]} {
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
+    puts "detailed route stopped on pins without access: $pins"
+    incr stops
+    if {$stops > 2 || [llength $pins] == 0} {
+      error "detailed route of the ECO stopped $stops times"
+    }
+    foreach pin $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
-    detailed_route -output_drc $build_dir/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
   }
 
   extract_wires
