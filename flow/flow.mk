@@ -5,13 +5,14 @@ BANK_DIR := $(BUILD)/icache_bank
 TOP_DIR := $(BUILD)/icache
 FLOW_LIB := flow/lib/kit.tcl flow/lib/util.tcl
 
-.PHONY: floorplan place place_bank bank_views check_floorplan check_floorplan_bank pictures
+.PHONY: floorplan place place_bank bank_views check_floorplan check_floorplan_bank pictures final_pictures
 
 floorplan: $(BANK_DIR)/2_pdn.odb $(TOP_DIR)/2_pdn.odb
 place_bank: $(BANK_DIR)/3_place.odb
 bank_views: $(BANK_DIR)/icache_bank.lef $(BANK_DIR)/icache_bank_SS.lib $(BANK_DIR)/icache_bank_TT.lib $(BANK_DIR)/icache_bank_FF.lib
 place: $(BANK_DIR)/3_place.odb bank_views $(TOP_DIR)/3_place.odb pictures
 pictures: $(BANK_DIR)/3_place.png $(TOP_DIR)/3_place.png $(TOP_DIR)/3_place_congestion.png
+final_pictures: $(BANK_DIR)/6_final.png $(TOP_DIR)/6_final.png
 
 # each stage reruns when its scripts change, or when the database it starts from is rebuilt
 # usage: $(eval $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS,SOURCES))
@@ -47,9 +48,12 @@ $(TOP_DIR)/3_place.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setu
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sha $(TOP_DIR)/2_pdn.odb $(BANK_DIR)/icache_bank_SS.lib
 	$(FLOW_RUN) -log $(TOP_DIR)/3_place.log flow/icache/place.tcl
 
-# pictures of the placed levels, drawn without a display, and the overflow of the top's global route
+# pictures of the placed and final levels, drawn without a display, and the overflow of the top's global route
 %/3_place.png: %/3_place.odb scripts/layout_picture.tcl
 	DB=$< PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+
+%/6_final.png: %/6_final.gds scripts/layout_picture.tcl
+	DB=$*/6_final.odb PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
 
 %/3_place_congestion.png: %/3_place.odb scripts/layout_picture.tcl
 	DB=$< CONGESTION=$*/3_place.congestion.rpt PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl

@@ -4,9 +4,14 @@ read_db $build_dir/5_route.odb
 
 # constraints with the scan controls held at 0 or free. A later read_sdc keeps an earlier read's case
 # analysis, so freeing them also removes it.
-# The extracted wires are read again after it, since a load set after the parasitics is timed wrongly until
-# they are read once more.
+# The extracted wires are read ahead of the SDC, whose port budgets count from the mean clock arrival on
+# them, and again after it, since a load set after the parasitics is timed wrongly until they are read once more.
 proc read_constraints {free} {
+  if {[info exists ::spef_file]} {
+    foreach corner $::corners {
+      read_spef -corner [dict get $::corner_names $corner] $::spef_file
+    }
+  }
   set ::free_scan_controls $free
   read_sdc $::sdc_file
   if {$free} {
@@ -156,9 +161,10 @@ proc extract_wires {} {
 define_process_corner -ext_model_index 0 X
 extract_wires
 set hold_margin [env_or HOLD_MARGIN 6]
-set setup_slack [sta::worst_slack_cmd max]
+read_constraints 0
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 read_constraints 1
-set hold_slack [sta::worst_slack_cmd min]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: setup %.1f ps in functional mode, hold %.1f ps with the scan controls free" $setup_slack $hold_slack]
 report_check_types -max_slew -max_capacitance -violators
 
