@@ -164,3 +164,12 @@ the figure.
      - 85 congested cells
      - not run
      - hold buffers 6.0%
+   * - ``top-be-02-first-route``
+     - top
+     - detailed route (6 iterations), GDS, sign-off run before the ECO stage
+     - -225 extracted (-329 flat)
+     - -24.6
+     - -53 (FF)
+     - 74 congested cells, 568 router markers
+     - 23 in 167 windows
+     - hold buffers 6.1%

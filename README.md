@@ -8,15 +8,17 @@ a 5:1 strip around a spine (`icache`) that holds the request and return
 crossbars, a locked 4 KB trap-handler overlay, a 16-entry patch table, an
 AHB-Lite slave and the invalidation sequencer. The strip has 27 SRAMs.
 
-![placed strip](doc/pictures/icache_place.png)
+![routed strip](doc/pictures/icache_route.png)
 
-The design is **not signed off**. The bank partition is routed to GDS, and
-its whole sign-off run fails only on 1.45 ps of hold at one endpoint, slew on
-46 pins and the missing sign-off record (`runs/bank-03-packed-client.rst`).
-The top level is placed and has its clock trees; its first route had not
-passed repair at global route when the last session ended, so no top GDS or
-top sign-off run exists yet. Every open item stands in `signoff/pending`,
-and the testbench's known gaps are listed below.
+The design is **not signed off**. The bank partition is signed off: its
+whole sign-off run reads SIGNOFF PASS and its figures are recorded in
+`runs/signoff.csv` (`runs/bank-04-eco-rounds.rst`). The top level is routed
+to GDS with the four banks' layout merged in, and its first whole sign-off
+run (`runs/top-be-02-first-route.rst`, made before its ECO stage) fails on
+setup (-225 ps), hold at the spine SRAMs (-53 ps), clock and signal slew,
+568 router markers in the congested spine and their shorts and spacing
+errors. Every open item stands in `signoff/pending` with its figure, and
+the testbench's known gaps are listed below.
 
 ## RTL freeze
 
@@ -31,10 +33,10 @@ needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Each figure names the run or check that measured it. Placed timing is at the
-SS corner with wire estimates and ideal clocks. Every figure rests on the
-SRAMs' abstract views and typical-only Liberty, and the top's figures rest
-on the bank's timing views as well, so they are estimates until the routed
-sign-off runs of both levels exist.
+SS corner with wire estimates and ideal clocks, routed figures on extracted
+wires. Every figure rests on the SRAMs' abstract views and typical-only
+Liberty, so all are estimates, and the top's sign-off figures rest on the
+bank's timing views as well.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -43,21 +45,23 @@ sign-off runs of both levels exist.
 | line-SRAM server rate, one client | one fetch per cycle | 1.00 return per cycle | bench `+test=server` |
 | bank cells | about 22,000, at most 44,000 | 16,301 synthesized (`RQ_DEPTH` 6) | `make synth`, commit af4d383 |
 | top cells | about 18,000, at most 36,000 | 34,473 synthesized | `make synth`, commit 4c76c8f |
-| SLVT share | at most 25% of cells | 6.5% in the routed bank | `make vt_mix CHECK_LEVEL=icache_bank` on bank-03 |
+| SLVT share | at most 25% of cells | 6.3% of the strip's 132,703 cells | `make vt_mix` on top-be-02-first-route |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage` (bank configuration) |
 | mutants | 85% of 30, 70% of 20 in control | bank 90% and 75%, top 90% and 70% | `signoff run --only mutants` |
 | bank setup slack, placed | no worse than -47 ps | +46 ps | `make place_bank`, commit af4d383 |
 | top setup slack, placed | no worse than -47 ps | -35.8 ps, TNS -0.13 ns | `runs/place-07-reset-stages.rst` |
-| top global-route overflow | none | 87 | `runs/place-07-reset-stages.rst` |
-| bank routed slack, extracted | setup and hold met at SS and FF | setup +23.4 ps (SS), hold -1.45 ps (FF), sign-off's extraction; +11.5 and +5.8 on the netlist before the RTL freeze | `runs/bank-03-packed-client.rst` |
+| top global-route overflow | none | 87 after placement, 74 congested cells after repair at global route, 568 router markers after six detailed-route iterations | `runs/top-be-02-first-route.rst` |
+| bank routed slack, extracted | setup and hold met at SS and FF | setup +27.8 ps (SS), hold +6.0 ps (FF), sign-off's extraction | `runs/bank-04-eco-rounds.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | about 200 ps at SS (specification) | 205 ps mean at SS, 130 ps at FF, skew 79 ps | `runs/bank-03-packed-client.rst` |
-| declared bank latency, matched within 25 ps | 330 ps SS, 255 ps FF | 329 to 335 ps SS, 252 to 258 ps FF on placement estimates, 308 to 362 ps SS on global-route wires | top clock and route stages, commit 8b43a1f |
-| insertion delay, every flop and SRAM pin | at most 595 ps | 502 to 560 ps top flops, about 474 to 562 ps bank flops (SS, estimates) | top clock stage |
-| hold buffers | under 10% of cell area | bank 7.2%, top 6.0% after its tree | `runs/bank-03-packed-client.rst`, top clock stage |
+| declared bank latency, matched within 25 ps | 330 ps SS, 255 ps FF | 271 to 292 ps SS, 203 to 223 ps FF, extracted (miss) | `make clock_table` on top-be-02-first-route |
+| insertion delay, every flop and SRAM pin | at most 595 ps | 565 ps at SS, 400 ps at FF, latest over both levels; skew 125 ps SS, 109 ps FF against 100 (miss) | `make clock_table` on top-be-02-first-route |
+| hold buffers | under 10% of cell area | bank 7.26%, top 6.07% before its ECO stage | `make clock_table` on top-be-02-first-route |
 | bank IR drop | at most 1% (bank share) | 0.85% | `runs/bank-03-packed-client.rst` |
 | bank power | SRAMs 20 mW assumed | 43.8 mW, 38.2 of it SRAMs (estimate, workload activity) | `runs/bank-03-packed-client.rst` |
-| track use over the inner banks | under 75% | 62% over `u_bank1`, 74% over `u_bank2` | `runs/place-06-regions.rst` |
-| flat timing, clock table, top IR drop | requirements 4 to 9 | not measured: the top is not routed yet | `signoff/pending` |
+| track use over the inner banks | under 75% | 51.0% over `u_bank1`, 60.4% over `u_bank2`, routed | `make crossing_tracks` on top-be-02-first-route |
+| top routed slack, extracted | setup and hold met at SS and FF | setup -225 ps (SS), hold -53 ps (FF) on the bank views; flat -329 ps and -53 ps; before the ECO stage | `runs/top-be-02-first-route.rst` |
+| top IR drop | at most 2% (top share) | not computed: the first run had no feed points | `signoff/pending` |
+| strip power | reported | 226 mW (estimate, abstract SRAM views) | `runs/top-be-02-first-route.rst` |
 
 ## Known gaps of the testbench
 
@@ -118,7 +122,8 @@ sign-off checks of both levels. It ends with a line `N passed, N failed`.
 | `make check_floorplan` | floorplan and scan targets of both placed levels |
 | `make cts_bank`, `make route_bank`, `make gds_bank` | the bank's clock tree, routing with its ECO stage, and GDS |
 | `make bank_views` | the bank's abstract and SS, TT and FF timing views from its final layout (`BANK_VIEW_SOURCE=3_place` gives placed views) |
-| `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, routing with its ECO stage, and GDS with the bank's layout merged in |
+| `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, global and detailed routing (`ROUTE_ITERATIONS`, 6) with its ECO stage, and GDS with the bank's layout merged in |
+| `make final_pictures` | pictures of both final layouts |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make own_checks` | the project's own checks: reset simulation, scan shift, flat utilization, Vt mix, crossing tracks, flat timing, clock table |
 | `make signoff` | every level to GDS, then the sign-off command at both levels and the own checks; it fails until every item of the pending lists is closed |
