@@ -222,8 +222,9 @@ Second review
        20 mW of SRAMs with its cells and clock) as its load at the bank's
        supply pins. That is the sign-off command's default for a hardened
        block, so the top's configuration names no figure for the bank.
-     - The top's static IR drop with the bank loads, in ``make signoff``,
-       not yet run because the top is not routed
+     - The top's static IR drop with the bank loads, in ``make signoff``.
+       The first run on the routed top had no feed points in its
+       configuration and computed no drop; the bump points are listed since
 
 Faults found by the protocol models
 -----------------------------------

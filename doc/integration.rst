@@ -187,7 +187,8 @@ a 16 um pad joined to the strip's M9 straps. The strip's static IR drop is
 held to 3% of the supply, 2% in the top's mesh and 1% in each bank's grid.
 The top's share is checked with every bank's own power drawn at the bank's
 supply pins, so the current of the whole strip passes through the top's mesh
-in that check. It has not been run yet, because the top is not routed.
+in that check. The first sign-off run of the routed top computed no drop,
+because its configuration had no feed points, which are listed since.
 
 The SRAM power below is assumed, not measured, and rests on the abstract
 SRAM views.
@@ -206,17 +207,20 @@ SRAM views.
      - 43.8 mW
    * - Top level
      - 21 mW
-     - to be entered
-     - to be entered
+     - not separated
+     - 51.0 mW
    * - Strip
      - 101 mW
-     - to be entered
-     - to be entered
+     - not separated
+     - 226.3 mW
 
 The bank's figures come from its sign-off run on the routed bank with the
 activity of the sustained bank-disjoint hit workload of the testbench
 (runs/bank-03-packed-client.rst), which reads 38.2 mW for the bank's six SRAMs
-at the Liberty's typical view. The top's figures wait for its routed netlist.
+at the Liberty's typical view. The strip's figure is the first sign-off run
+of the routed top, before its ECO stage (runs/top-be-02-first-route.rst),
+with each bank counted at its own 43.8 mW, and the top level's is that figure
+less the four banks.
 
 Hand-off views
 --------------
