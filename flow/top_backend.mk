@@ -17,10 +17,13 @@ $(eval $(call flow_stage,icache,5_groute,groute.tcl,$(TOP_DIR)/4_cts.odb,constra
 $(eval $(call flow_stage,icache,5_route,route.tcl,$(TOP_DIR)/5_groute.odb,))
 $(eval $(call flow_stage,icache,5_eco,eco.tcl,$(TOP_DIR)/5_route.odb,constraints/icache.func.sdc))
 
-# fill, netlist and the streamed layout come from one session, with the bank's layout when it exists
+# fill, netlist and the streamed layout come from one session, with the bank's layout when it exists.
+# The ECO stage's detailed route does not yet finish on the top (runs/top-be-02-first-route.rst), so the
+# final layout is streamed from the routed database until it does; TOP_FINISH_SOURCE=5_eco takes the ECO's.
+TOP_FINISH_SOURCE ?= 5_route
 $(TOP_DIR)/6_final.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setup.tcl flow/icache/finish.tcl constraints/icache.func.sdc)
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_eco.odb $(wildcard $(BANK_DIR)/6_final.gds)
-	$(FLOW_RUN) -log $(TOP_DIR)/6_final.log flow/icache/finish.tcl
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.sha $(TOP_DIR)/$(TOP_FINISH_SOURCE).odb $(wildcard $(BANK_DIR)/6_final.gds)
+	FINISH_SOURCE=$(TOP_FINISH_SOURCE) $(FLOW_RUN) -log $(TOP_DIR)/6_final.log flow/icache/finish.tcl
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.gds
 
 # the top's routing stages run at a fixed thread count, which fixes their results; detailed routing

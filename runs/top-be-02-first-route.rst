@@ -3,9 +3,11 @@ Top back end 02: first detailed route and sign-off run of the full top
 
 The top of place-07-reset-stages, with the tree of top-be-01-clock-trees
 (``4_cts.odb`` unchanged) and the bank views of bank-04-eco-rounds, was taken
-through global route, detailed route, the ECO stage, fill and streaming.
-The route stage was changed three times on the way, and is now two stages,
-``5_groute`` and ``5_route``.
+through global route and detailed route to fill and streaming. Its ECO
+stage was started and stopped (see below), so ``make gds_top`` now streams
+the routed database (``TOP_FINISH_SOURCE``, 5_route). The route stage was
+changed three times on the way, and is now two stages, ``5_groute`` and
+``5_route``.
 
 Global route
 ------------
@@ -126,19 +128,41 @@ so the bank pins arrive 38 to 59 ps before the declared latency, and the
 leaf trees that were tuned to it clock the top's flops late against the
 banks.
 
+Second whole run
+----------------
+
+With the configuration above, a second ``signoff run signoff/icache.toml``
+on the same layout (``--out build/signoff/icache``, 19 minutes) read::
+
+    SIGNOFF FAIL icache (not signed off): 21 passed; failed: grid; open: routing, ir, drc, lvs, slack, clocks, electrical, record
+
+grid failed only on its pending row, which was then removed. With the feed
+points, VSS drops 8.56% against the top's 2% share (60 mV at (223.4, 12.4)
+um). Its bumps lie at y = 50 and 100 um only, so the south edge of the strip
+is 50 um from its nearest feed. VDD was not computed: its points at y = 125
+um lie beyond the M9 straps, since ``flow/icache/pdn.tcl`` places the bump
+grid without clipping it to the straps' extent. The other figures equal the
+first run's.
+
 ECO stage
 ---------
 
 The ECO stage read the routed database with its extracted wires. Setup
-repair with a 15 ps margin did not end every miss (``RSZ-0062``), and hold
-repair added 1,791 buffers, which took the worst hold from -53.0 ps to
-+6.0 ps on the wires the repair saw. Its incremental global route with
-the congestion allowed was still running when this record was written.
+repair with a 15 ps margin took the worst setup from -225.4 ps to -26.9 ps
+on the wires it saw (2,400 cells resized, 11 cloned, 4 buffers, 31 pin
+swaps), where new and resized cells' nets have no extracted wires, and
+ended with ``RSZ-0062``. Hold repair added 1,791 buffers and took the worst
+hold from -53.0 ps to +6.0 ps. The incremental global route with the
+congestion allowed then took about 45 minutes. Its detailed route read
+guides for every net (810,510), and its first iteration stood at 1,587,786
+markers at 30% after nine minutes, with 35 GB in use, so it was stopped.
+The cause was not found. The top therefore stays at its routed database,
+and its GDS and sign-off figures are those of the route stage.
 
 Not run or not checked
 ----------------------
 
-* The ECO stage's result, and the fill, stream and sign-off run on it.
+* A finished ECO stage, and the fill, stream and sign-off run on it.
 * The ECO stage printed its first slacks in seconds (``-0.0 ps``), not
   picoseconds, and its repair condition compared them against the 6 ps
   hold margin. Since both slacks were negative, it repaired as it should.

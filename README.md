@@ -13,11 +13,12 @@ AHB-Lite slave and the invalidation sequencer. The strip has 27 SRAMs.
 The design is **not signed off**. The bank partition is signed off: its
 whole sign-off run reads SIGNOFF PASS and its figures are recorded in
 `runs/signoff.csv` (`runs/bank-04-eco-rounds.rst`). The top level is routed
-to GDS with the four banks' layout merged in, and its first whole sign-off
-run (`runs/top-be-02-first-route.rst`, made before its ECO stage) fails on
-setup (-225 ps), hold at the spine SRAMs (-53 ps), clock and signal slew,
-568 router markers in the congested spine and their shorts and spacing
-errors. Every open item stands in `signoff/pending` with its figure, and
+to GDS with the four banks' layout merged in, and its whole sign-off
+runs (`runs/top-be-02-first-route.rst`, on the routed database, since the
+ECO stage does not yet finish) pass 21 checks and fail on setup (-225 ps),
+hold at the spine SRAMs (-53 ps), clock and signal slew, IR drop on VSS
+(8.56%), and 568 router markers in the congested spine with their shorts
+and spacing errors. Every open item stands in `signoff/pending` with its figure, and
 the testbench's known gaps are listed below.
 
 ## RTL freeze
@@ -60,7 +61,7 @@ bank's timing views as well.
 | bank power | SRAMs 20 mW assumed | 43.8 mW, 38.2 of it SRAMs (estimate, workload activity) | `runs/bank-03-packed-client.rst` |
 | track use over the inner banks | under 75% | 51.0% over `u_bank1`, 60.4% over `u_bank2`, routed | `make crossing_tracks` on top-be-02-first-route |
 | top routed slack, extracted | setup and hold met at SS and FF | setup -225 ps (SS), hold -53 ps (FF) on the bank views; flat -329 ps and -53 ps; before the ECO stage | `runs/top-be-02-first-route.rst` |
-| top IR drop | at most 2% (top share) | not computed: the first run had no feed points | `signoff/pending` |
+| top IR drop | at most 2% (top share) | VSS 8.56% (miss); VDD not computed, its feed points at y = 125 um miss the straps | `runs/top-be-02-first-route.rst` |
 | strip power | reported | 226 mW (estimate, abstract SRAM views) | `runs/top-be-02-first-route.rst` |
 
 ## Known gaps of the testbench
