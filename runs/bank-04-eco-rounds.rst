@@ -1,7 +1,8 @@
 Bank 04: ECO repair rounds on extracted wires
 =============================================
 
-The bank of bank-03-packed-client was taken again from its routed database
+The bank of bank-03-packed-client was taken again, with the flow of commit
+5c735c7, from its routed database
 (``5_route.odb``, unchanged) through the ECO stage, fill, streaming and its
 views with ``make gds_bank bank_views THREADS=6``. Netlist, placement, tree
 and route stage are those of bank-03. The ECO stage now repairs in bounded

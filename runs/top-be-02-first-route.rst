@@ -7,7 +7,8 @@ through global route and detailed route to fill and streaming. Its ECO
 stage was started and stopped (see below), so ``make gds_top`` now streams
 the routed database (``TOP_FINISH_SOURCE``, 5_route). The route stage was
 changed three times on the way, and is now two stages, ``5_groute`` and
-``5_route``.
+``5_route``. The layout was made with the flow of commit 544f5b8, and the
+second whole run read the configuration of commit 60e9095.
 
 Global route
 ------------
