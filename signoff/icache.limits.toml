@@ -78,3 +78,7 @@ min = 136.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 67240.0
