@@ -165,6 +165,77 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_insertion "tree built"
 
+# balance
+# a gate with one branch clocks its flops up to 60 ps before the large gates' flops, so each gate, and the
+# stand-in of the ungated flops and memories, gets delay buffers at its input until its sinks' mean arrival
+# is within half a buffer (a BUFx4 stage is about 26 ps at SS) of the latest group's mean before balancing.
+# The target stays fixed, since a group that overshoots would otherwise raise it for every other.
+proc group_sinks {iterm} {
+  set sinks {}
+  set nets [list [[[$iterm getInst] findITerm [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[string match clktree_* [$inst getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend sinks [get_pins [$inst getName]/[[$load getMTerm] getName]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set groups [lmap item $second_level {list [lindex $item 2] [group_sinks [lindex $item 2]]}]
+set target [tcl::mathfunc::max {*}[lmap group $groups {mean_arrival [lindex $group 1]}]]
+set delay_count 0
+for {set round 0} {$round < 8} {incr round} {
+  set means [lmap group $groups {mean_arrival [lindex $group 1]}]
+  set added 0
+  foreach group $groups mean $means {
+    if {$mean > $target - 13.0} {
+      continue
+    }
+    set input [lindex $group 0]
+    lassign [sink_place $input] x y
+    set number [incr ::tree_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clktree_delay_$number]
+    set net [odb::dbNet_create $block clknet_delay_$number]
+    $net setSigType CLOCK
+    set feed [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  incr delay_count $added
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock balance: $delay_count delay buffers"
+report_insertion "tree balanced"
+
 
 # chains along the leaves
 # neighbours in a chain now share a leaf, so a shift path sees no skew except where a chain

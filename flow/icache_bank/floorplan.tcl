@@ -18,14 +18,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
 set row_height 0.27
+lassign [insts_of fakeram_256x128] data_west data_east
+set data_width [um [[$data_west getMaster] getWidth]]
+set data_height [um [[$data_west getMaster] getHeight]]
 
-# 363 rows of cells, with a margin row at each short edge
-set height [expr {365 * $row_height}]
+# the data memories set the height. Above them runs one whole row clear of their halo, since with less the grid
+# check (PSM-0069) found the column's rails unconnected, and a margin row lies along each long edge.
+set height [expr {(ceil($data_height / $row_height) + 6) * $row_height}]
 
-# a width of 0.216 plus a multiple of 0.432 um is a whole number of sites and keeps the M5 pins on the top's tracks when mirrored
-set width [expr {($cell_area + $macro_area) / ($utilization * ($height - 2 * $row_height))}]
+# the logic column between the data memories holds the cells at 55% and the tag memories, and the pin strips
+# along both data memories. A width of 0.216 plus a multiple of 0.432 um is a whole number of sites and keeps
+# the M5 pins on the top's tracks when mirrored.
+set column_density 0.55
+set tag_area [expr {$macro_area - 2 * $data_width * $data_height}]
+set column [expr {($cell_area / $column_density + $tag_area) / ($height - 2 * $row_height) + 2 * (1.0 + 1.5)}]
+set width [expr {2 * $data_width + $column}]
 set width [expr {0.216 + ceil(($width - 0.216) / 0.432) * 0.432}]
 puts [format "outline %.3f x %.3f um, cells %.1f um2, memories %.1f um2" $width $height $cell_area $macro_area]
 
@@ -35,19 +43,18 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # data memories against the long edges, pin edges facing the logic column
-lassign [insts_of fakeram_256x128] data_west data_east
-set data_width [um [[$data_west getMaster] getWidth]]
-set data_height [um [[$data_west getMaster] getHeight]]
 place_macro -macro_name [$data_west getName] -location [list 0 $row_height] -orientation MY
 place_macro -macro_name [$data_east getName] -location [list [expr {$width - $data_width}] $row_height] -orientation R0
 
-# tag memories in two stacks at the top of the column, pins facing the compare logic between them
+# tag memories in two stacks halfway up the column, pins facing the compare logic between them. Placed at its north
+# end, the stacks left the pin rows above them one narrow path round each side, and global routing overflowed there.
 set tags [insts_of fakeram_32x46]
 set tag_width [um [[[lindex $tags 0] getMaster] getWidth]]
 set tag_height [um [[[lindex $tags 0] getMaster] getHeight]]
 set compare_gap 10.8
 set centre [expr {$width / 2}]
-set tag_top [expr {floor($data_height / $row_height + 1) * $row_height}]
+set stack_rows [expr {2 * ceil($tag_height / $row_height)}]
+set tag_top [expr {round(($height / 2 / $row_height) + $stack_rows / 2) * $row_height}]
 set west_x [expr {round(($centre - $compare_gap / 2 - $tag_width) / 0.054) * 0.054}]
 set east_x [expr {round(($centre + $compare_gap / 2) / 0.054) * 0.054}]
 foreach tag $tags x [list $west_x $west_x $east_x $east_x] orientation {MY MY R0 R0} level {1 2 1 2} {
