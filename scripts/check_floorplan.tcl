@@ -87,8 +87,8 @@ foreach bank $banks {
 }
 set utilization [expr {100.0 * ($cell_area + $tap_area + $memory_area) / ($core_area - $bank_area)}]
 if {$level eq "icache_bank"} {
-  verdict utilization [expr {$utilization >= 48.0 && $utilization <= 62.0}] \
-    [format "%.1f%% of the core (53%% at the floorplan, at most 62%% placed)" $utilization]
+  verdict utilization [expr {$utilization >= 64.0 && $utilization <= 74.0}] \
+    [format "%.1f%% of the core, memories whole (68%% at the floorplan, at most 74%% placed)" $utilization]
 } else {
   verdict utilization [expr {$utilization <= 62.0}] \
     [format "%.1f%% of the core outside the banks (at most 62%% placed)" $utilization]
@@ -366,7 +366,8 @@ if {$level eq "icache_bank"} {
   verdict bands [expr {$band >= 8.9 - 0.01 && [llength $widths] <= 2}] \
     [format "%s um beside every bank (at least 8.9)" [join $widths " and "]]
 
-  # spine memories against the spine's sides and clear of the bands, pins toward the spine centre, channels of at most 10 um
+  # spine memories against the spine's sides, pins toward the spine centre, channels of at most 10 um. The two
+  # overlay memories stack taller than a bank and stand into both bands at the spine.
   set spine_x0 [lindex $edges 3]
   set spine_x1 [lindex $edges 4]
   set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
@@ -377,9 +378,9 @@ if {$level eq "icache_bank"} {
     set pins_x [expr {$orient eq "MY" ? $x1 : $x0}]
     set back_x [expr {$orient eq "MY" ? $x0 : $x1}]
     set gap [expr {min(abs($back_x - $spine_x0), abs($back_x - $spine_x1))}]
-    set clear [expr {$y0 >= $bank_y0 && $y1 <= $bank_y1}]
-    verdict "orientation [$memory getName]" [expr {abs($pins_x - $spine_centre) < abs($back_x - $spine_centre) && $gap <= 10.0 && $clear}] \
-      [format "%s, pins toward the spine centre, %.2f um from the nearest bank, clear of the bands" $orient $gap]
+    set inside [expr {$y0 >= $core_y0 && $y1 <= $core_y1}]
+    verdict "orientation [$memory getName]" [expr {abs($pins_x - $spine_centre) < abs($back_x - $spine_centre) && $gap <= 10.0 && $inside}] \
+      [format "%s, pins toward the spine centre, %.2f um from the nearest bank, inside the core" $orient $gap]
   }
 
   check_pins "client 0" [ports_matching {cl0_*}] N {M5} $spine_x0 $spine_centre
@@ -390,7 +391,7 @@ if {$level eq "icache_bank"} {
   check_pins west [ports_matching {ahb_* clk rst_n scan_* test_mode}] W {M4 M6} $core_y0 $core_y1
 
   # data flow: the L2 port and fill router in the east end, the fabric side and the synchronizers in the
-  # west end, and the west banks' fill stage in the spine
+  # west end, and the west banks' fill stage over u_bank1
   proc misplaced {insts lo hi} {
     set wrong {}
     foreach inst $insts {
@@ -420,7 +421,7 @@ if {$level eq "icache_bank"} {
   set east_limit [lindex $edges end]
   foreach {label patterns lo hi} [list \
       "east end" {u_l2_port.* l2_req_* fill_*_reg} $east_limit $core_x1 \
-      "fill stage" {u_fill_spine.*} $spine_x0 $spine_x1] {
+      "fill stage" {u_fill_spine.*} [lindex $edges 2] [lindex $edges 3]] {
     set flops [flops_named $patterns]
     set wrong [misplaced $flops $lo $hi]
     verdict "data flow, $label" [expr {[llength $flops] > 0 && [llength $wrong] == 0}] \

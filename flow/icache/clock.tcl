@@ -122,8 +122,9 @@ proc clear_blocked {} {
 read_constraints 1
 kit_settings
 
-# clock wires are estimated as M5, because the platform's figure for them is nearly three times M5's resistance
-set_wire_rc -clock -layer M5
+# clock wires are estimated as M6, where the router lays the trunk and H-tree. Estimated as M5, the tree
+# reached the bank pins 38 to 59 ps later than on the extracted wires (runs/top-be-02-first-route.rst).
+set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 
 # bank flops arrive at the bank latency plus the bank's own tree, whose range the SS view gives in the

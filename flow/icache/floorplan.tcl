@@ -54,17 +54,20 @@ set die_height [expr {$core_height + 2 * $margin}]
 # west to east: west end, two mirrored banks, the spine, two banks and the east end
 set west_end 10.8
 set east_end 12.96
-set channel 8.208
+set channel 6.048
 
-# the spine holds its memories and nearly all of the top's logic, at 55% density outside the memories' halos and pin
-# strips. That leaves room for the placer's timing buffers (8% of the area), since the ends are kept for their own regions.
+# the die is held to the specification's outline of 67,240 um2, and the spine takes the width that the ends, banks
+# and channels leave. It holds its memories and nearly all of the top's logic; the density printed counts the top's
+# cells over the spine outside the memories' halos and pin strips.
+set die_area 67240.0
 set halo 1.0
 set pin_strip 4.0
-set spine_density 0.55
-set spine [expr {($memory_area + $cell_area / $spine_density) / $core_height + 2 * ($halo + $pin_strip)}]
-set spine [expr {ceil($spine / $site_step) * $site_step}]
+set spine [expr {$die_area / $die_height - 2 * $margin - $west_end - $east_end - 4 * $bank_width - 4 * $channel}]
+set spine [expr {floor($spine / $site_step) * $site_step}]
+set spine_free [expr {($spine - 2 * ($halo + $pin_strip)) * $core_height - $memory_area}]
 set core_width [expr {$west_end + $east_end + 4 * $bank_width + 4 * $channel + $spine}]
 set die_width [expr {$core_width + 2 * $margin}]
+puts [format "spine density %.1f%%" [expr {100 * $cell_area / $spine_free}]]
 puts [format "outline %.3f x %.3f um, spine %.3f um, top cells %.1f um2, memories %.1f um2" $die_width $die_height $spine $cell_area $memory_area]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] -site asap7sc7p5t
@@ -181,6 +184,25 @@ proc fill_region {name box members} {
       }
     }
   }
+
+  # the inverter behind a member's QN stays with it. Left out, the placer drew the fill bus's inverters to the
+  # centre of their loads, and each bit crossed u_bank2 three times.
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match INV* [[[lindex $loads 0] getMaster] getName]]} {
+        dict set inside [lindex $loads 0] 1
+      }
+    }
+  }
   dict for {inst -} $inside {
     $region addInst $inst
   }
@@ -225,11 +247,12 @@ foreach pair [synchronizer_pairs] {
 }
 fill_region west_end [list $margin $core_y0 [expr {$bank_x0 - $halo}] $core_y1] [lsort -unique $west_members]
 
-# the fill stage for the west banks sits where the fill bus runs, in the north band's line above the overlays.
-# The banks' fill pins are on their north edges.
-set overlay_x1 [um [[[lindex $overlays 1] getBBox] xMax]]
-set overlay_y1 [um [[[lindex $overlays 1] getBBox] yMax]]
-fill_region fill_spine [list $spine_x0 [expr {$overlay_y1 + $halo}] [expr {$overlay_x1 + $halo + $pin_strip}] $core_y1] \
-  [named_insts {u_fill_spine.*}]
+# the fill stage for the west banks sits in the north band over u_bank1's logic column, between the fill pins
+# of u_bank0 and u_bank1 and the fill bus from the east. In the spine's north-west corner it shared the band with
+# client 0's pins, and global routing overflowed there.
+set bank1_box [[lindex $banks 1] getBBox]
+set column_inset 17.5
+fill_region fill_spine [list [expr {[um [$bank1_box xMin]] + $column_inset}] [expr {[um [$bank1_box yMax]] + $halo}] \
+  [expr {[um [$bank1_box xMax]] - $column_inset}] $core_y1] [named_insts {u_fill_spine.*}]
 
 write_db $build_dir/2_floorplan.odb

@@ -121,7 +121,7 @@ proc clear_blocked {} {
 set ::clock_tree_built 1
 read_constraints 0
 kit_settings
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
 
 # global route
@@ -170,13 +170,19 @@ proc report_clock {label} {
     [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
 }
 
-# slew and load repair on global-route parasitics. Setup is repaired in the ECO stage on extracted wires,
-# because here every inserted buffer reroutes its nets, and a first full repair had not ended after an hour.
+# slew and load repair on global-route parasitics
 estimate_parasitics -global_routing
 report_clock "global route"
 report_worst_slack -max
 report_tns -max
-repair_design
+# extracted, the routed wires' detours left 681 pins over the slew limit, so repair keeps a margin
+repair_design -slew_margin 20
+report_worst_slack -max
+report_tns -max
+
+# setup on the routed layers. Each buffer reroutes its nets here, which is affordable now that about a hundred
+# endpoints fail at global route; with 2,300 failing, on the first outline, the repair had not ended after an hour.
+repair_timing -setup -repair_tns 100 -setup_margin 10
 report_worst_slack -max
 report_tns -max
 

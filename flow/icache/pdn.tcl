@@ -63,20 +63,27 @@ foreach net_name {VDD VSS} shift {0.0 25.0} {
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+        lappend straps [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [um [$box yMin]] [um [$box yMax]]]
       }
     }
   }
+
+  # a bump feeds only where a strap runs under it
   set points {}
   for {set x [expr {$bump_pitch / 2 + $shift}]} {$x < [um [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$bump_pitch / 2 + $shift}]} {$y < [um [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
-      foreach strap [lsort -unique -real $straps] {
-        if {abs($strap - $x) <= $pad / 2} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+      foreach strap [lsort -unique $straps] {
+        lassign $strap strap_x strap_y0 strap_y1
+        if {abs($strap_x - $x) <= $pad / 2 && $y >= $strap_y0 && $y <= $strap_y1} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
         }
       }
     }
   }
+  if {[llength $points] == 0} {
+    error "no bump of $net_name lies over its M9 straps"
+  }
+  puts "$net_name: [llength $points] feed points"
   puts $sources "sources.$net_name = \[[join $points {, }]\]"
 }
 close $sources

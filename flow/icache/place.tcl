@@ -19,6 +19,21 @@ foreach pair [synchronizer_pairs] {
 }
 set_dont_touch $synchronizer_nets
 
+# every input but the clocks meets a buffer first, so that the port drives one pin and no long wire. The
+# scan controls are free here, since buffer_ports skips inputs under case analysis.
+buffer_ports -inputs
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts "inputs without a port buffer: [llength $unbuffered] [lrange $unbuffered 0 9]"
+
 # region members first
 # The placer diverges on these regions beside the macros (GPL-0304, at a target density of zero), so a quick
 # placement without them gives each member its height. The member then moves across into its region and stays
