@@ -12,5 +12,7 @@ set ::writing_timing_view 1
 read_sdc $sdc_file
 kit_settings
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
-write_timing_model -library_name ${design}_$corners -cell_name $design $build_dir/${design}_$corners.lib
+
+# the corner's own extracted wires when the hand-off has written them, else the finish stage's
+read_spef [env_or SPEF $build_dir/6_final.spef]
+write_timing_model -library_name ${design}_$corners -cell_name $design [env_or VIEW_DIR $build_dir]/${design}_$corners.lib
