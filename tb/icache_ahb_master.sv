@@ -29,6 +29,9 @@ module icache_ahb_master (
   int wait_cycles = 0;
 
   bit other_stall = 0;
+  bit rdata_seen = 0;
+  bit ready_before = 1;
+  logic [31:0] rdata_before = '0;
   logic        ready_sample = 1;
   logic        bus_ready_sample = 1;
   logic        resp_sample = 0;
@@ -214,7 +217,16 @@ module icache_ahb_master (
       if (bus_ready_sample) begin
         data_phase = select_sample && trans_sample[1];
       end
+
+      // read data is loaded only by the edge that ends a waited data phase with OKAY, and holds otherwise
+      if (rdata_seen && rdata_sample !== rdata_before && !(ready_sample && !resp_sample && !ready_before)) begin
+        model.fail($sformatf("ahb read data changed from %h to %h outside the end of an access", rdata_before,
+                             rdata_sample));
+      end
     end
+    rdata_seen = !reset_at_edge;
+    ready_before = ready_sample;
+    rdata_before = rdata_sample;
   end
 
 endmodule

@@ -94,8 +94,9 @@ module icache_client #(
         model.client_ready_seen[CLIENT] = 0;
       end
     end else if (model != null) begin
-      // ready is loaded with 1 at the 38th edge after the release, or the 39th after a metastable first stage
-      if (high_edges < 38 && ready_sample) begin
+      // ready is loaded with 1 at the 38th edge after the release, or the 39th after a metastable first stage;
+      // test mode skips the synchronizer and the two stages behind it
+      if (high_edges < (model.reset_bypass ? 34 : 38) && ready_sample) begin
         model.fail($sformatf("client %0d: request ready high %0d cycles after reset, before the tag walk can end", CLIENT,
                              high_edges));
       end

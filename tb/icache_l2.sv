@@ -203,7 +203,8 @@ module icache_l2 (
         int pick;
         pick = -1;
         for (int index = 0; index < waiting.size(); index++) begin
-          if (waiting[index].due <= cycle && (pick < 0 || (model.l2_shuffle && model.random.chance(50)))) begin
+          if (waiting[index].due <= cycle && !model.l2_parked.exists(waiting[index].line)
+              && (pick < 0 || (model.l2_shuffle && model.random.chance(50)))) begin
             pick = index;
           end
         end

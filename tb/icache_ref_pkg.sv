@@ -144,6 +144,7 @@ package icache_ref_pkg;
     longint accept_cycle;
     int view_low;
     bit measured;
+    longint return_cycle = -1;
   endclass
 
   // what a fetch accepted under one configuration must return
@@ -263,6 +264,8 @@ package icache_ref_pkg;
     logic [255:0] stray_data [$];
     logic [41:0] l2_script [$];
     int l2_script_gap;
+    bit l2_parked [logic [41:0]];
+    bit reset_bypass;
     logic [41:0] fill_last_line;
 
     function new(int unsigned seed);
@@ -316,6 +319,7 @@ package icache_ref_pkg;
       command_release = -1;
       command_contended = 0;
       l2_script_gap = 0;
+      reset_bypass = 0;
       fill_last_line = '0;
       l2_latency_min = 4;
       l2_latency_max = 12;
@@ -545,6 +549,7 @@ package icache_ref_pkg;
       end
 
       outstanding[client].delete(found);
+      fetch.return_cycle = cycle;
       returned[client]++;
       latency = int'(cycle - fetch.accept_cycle);
       if (fetch.measured) begin

@@ -37,6 +37,7 @@ module icache_tb;
   logic rst_n = 1;
   logic ahb_hclk = 0;
   logic ahb_hresetn = 1;
+  logic test_mode = 0;
 
   logic        cl_req_valid [CLIENTS];
   logic        cl_req_ready [CLIENTS];
@@ -78,7 +79,7 @@ module icache_tb;
     .ahb_hclk         (ahb_hclk),
     .ahb_hresetn      (ahb_hresetn),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (21'h0),
     .scan_out         (scan_out),
     .cl0_req_valid    (cl_req_valid[0]),
@@ -759,6 +760,46 @@ module icache_tb;
     per_cycle = real'(returns) / real'(window_cycles);
   endtask
 
+  // server returns to all clients together, told apart from bank returns by their address; each client must
+  // receive a quarter of them within one return
+  task automatic shared_window(int window_cycles, output real per_cycle);
+    int returns [CLIENTS];
+    int total;
+    logic [47:0] addr;
+    for (int client = 0; client < CLIENTS; client++) begin
+      returns[client] = 0;
+    end
+    repeat (window_cycles) begin
+      @(negedge clk);
+      for (int client = 0; client < CLIENTS; client++) begin
+        addr = {cl_ret_addr[client], 5'h0};
+        if (cl_ret_valid[client] && (addr[47:12] == OVERLAY_BASE[47:12] || addr[13 +: 35] == 35'(TAG_COLD + 700))) begin
+          returns[client]++;
+        end
+      end
+    end
+    total = 0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      total += returns[client];
+      if (model.todo[client].size() == 0) begin
+        model.fail($sformatf("shared server stream: client %0d ran out of fetches inside the window", client));
+      end
+    end
+    for (int client = 0; client < CLIENTS; client++) begin
+      if (returns[client] * CLIENTS < total - CLIENTS) begin
+        model.fail($sformatf("shared server stream: client %0d got %0d of %0d server returns", client, returns[client],
+                             total));
+      end
+    end
+    per_cycle = real'(total) / real'(window_cycles);
+    $display("shared server stream: %0d server returns in %0d cycles (%0d %0d %0d %0d by client)", total,
+             window_cycles, returns[0], returns[1], returns[2], returns[3]);
+    if (total < window_cycles) begin
+      model.fail($sformatf("shared server stream: %0d server returns in %0d cycles, one per cycle expected", total,
+                           window_cycles));
+    end
+  endtask
+
   task automatic test_server();
     int client;
     int window_cycles;
@@ -769,6 +810,7 @@ module icache_tb;
     longint requests_before;
     real overlay_rate;
     real patch_rate;
+    real shared_rate;
     client = 1;
     window_cycles = 256;
     streamed = window_cycles + 104;
@@ -811,6 +853,42 @@ module icache_tb;
     wait_drain();
     if (model.l2_requests_total != requests_before) begin
       model.fail($sformatf("overlay and patch streams made %0d l2 requests", model.l2_requests_total - requests_before));
+    end
+
+    // every client streams overlay blocks, its own bank's resident lines and, for client 1, the patched line,
+    // so the server's queue is shared by four clients and its returns meet the banks' at every return port.
+    // The server still returns one fetch per cycle, and every client gets a fair share of it.
+    for (int other = 0; other < CLIENTS; other++) begin
+      for (int set = 0; set < 4; set++) begin
+        void'(model.push_fetch(other, with_noise(block_address(TAG_WORK + other, set, other, 0)), random_wave()));
+      end
+    end
+    wait_drain();
+    requests_before = model.l2_requests_total;
+    for (int other = 0; other < CLIENTS; other++) begin
+      for (int index = 0; index < streamed; index++) begin
+        case (index % 4)
+          0, 2: void'(model.push_fetch(other, with_noise(OVERLAY_BASE + 48'(32 * blocks[(index + 5 * other) % blocks.size()])),
+                                       random_wave()));
+          1: void'(model.push_fetch(other, with_noise(block_address(TAG_WORK + other, (index / 4) % 4, other, 0)),
+                                    random_wave()));
+          default: begin
+            if (other == client) begin
+              void'(model.push_fetch(other, with_noise(patch_line + 48'(32 * (index % 8 / 4))),
+                                     patch_wave ^ (random_wave() & 16'h00FF)));
+            end else begin
+              void'(model.push_fetch(other, with_noise(OVERLAY_BASE + 48'(32 * blocks[index % blocks.size()])),
+                                     random_wave()));
+            end
+          end
+        endcase
+      end
+    end
+    repeat (48) @(posedge clk);
+    shared_window(window_cycles, shared_rate);
+    wait_drain();
+    if (model.l2_requests_total != requests_before) begin
+      model.fail($sformatf("shared server stream made %0d l2 requests", model.l2_requests_total - requests_before));
     end
 
     $display("FIGURE overlay_returns_per_cycle %0.3f", overlay_rate);
@@ -1028,6 +1106,12 @@ module icache_tb;
       hold_all(0);
       wait_drain();
       expect_requests(addr, 1, "same-cycle fetches");
+
+      // the four answers took the slots around the fill's writes, which must still have written both halves
+      void'(model.push_fetch((bank + 1) % CLIENTS, with_noise(addr), random_wave()));
+      void'(model.push_fetch((bank + 2) % CLIENTS, with_noise(addr + 48'h20), random_wave()));
+      wait_drain();
+      expect_requests(addr, 1, "line filled for four waiters");
     end
 
     // consecutive cycles, and two cycles apart
@@ -1246,12 +1330,12 @@ module icache_tb;
     #(cycle_fraction(50));
     cache_reset();
     wait_ready();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int bank;
       logic [47:0] hot;
       logic [47:0] own [2];
       logic [47:0] away [3];
-      bank = (round % 2) * 2;
+      bank = (round % 2) * 2 + round / 4;
       hot = block_address(TAG_EDGE + 1100 + round, 29, bank, 0);
       fetch_one(1, hot, random_wave());
       for (int index = 0; index < 2; index++) begin
@@ -1277,7 +1361,7 @@ module icache_tb;
       end
       repeat (10) @(posedge clk);
       model.l2_script.push_back(away[0][47:6]);
-      if (round < 2) begin
+      if (round % 4 < 2) begin
         model.l2_script.push_back(away[1][47:6]);
         model.l2_script.push_back(own[0][47:6]);
       end else begin
@@ -1313,6 +1397,225 @@ module icache_tb;
     read_counter(addr, value);
     if (value != expected) begin
       model.fail($sformatf("%s: counter %h reads %0d, expected %0d", label, addr, value, expected));
+    end
+  endtask
+
+  // every fetch of the list has returned
+  task automatic wait_returns(fetch_rec fetches [$], string label, int limit = 2000);
+    int waited;
+    bit all_back;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all_back = 1;
+      foreach (fetches[index]) begin
+        if (fetches[index].return_cycle < 0) begin
+          all_back = 0;
+        end
+      end
+    end while (!all_back && waited < limit);
+    if (!all_back) begin
+      model.fail($sformatf("%s: fetches not returned within %0d cycles", label, limit));
+      finish_test();
+    end
+  endtask
+
+  // the retirement sweep with the line in tracker entry 1, 2 or 3. A line parked at the l2 holds entry 0 (for
+  // entry 1) or entry 1, and fresh lines fill the other entries below the swept one in each round. In entry 1 a
+  // second fetch of the bad half follows the one that joins after the tag write, at a growing distance. Its
+  // lookup joins while the entry's last answer is at E3 or E4, so it joins up to the slot right after that
+  // answer and allocates again from the slot after that. Returns come five cycles after the slot of their
+  // lookup or answer, and an uncontended lookup takes the slot three cycles after its transfer.
+  task automatic retire_sweep(int bank, int entry);
+    logic [47:0] parked;
+    logic [47:0] line;
+    logic [47:0] filler;
+    fetch_rec fillers [$];
+    fetch_rec fetches [$];
+    fetch_rec first;
+    fetch_rec second;
+    int data_errors;
+    int value;
+    int outcome;
+    int last_outcome;
+    int joined_after_write;
+    int next_to_answer;
+    int timeout;
+    longint answer_slot;
+    longint second_slot;
+    int expected;
+    parked = block_address(TAG_PARITY + 1536 + 64 * bank, 30, bank, 0);
+    model.l2_parked[parked[47:6]] = 1;
+    last_outcome = 0;
+    joined_after_write = 0;
+    next_to_answer = 0;
+    for (int round = 0; round < 10; round++) begin
+      fillers.delete();
+      fetches.delete();
+      line = block_address(TAG_PARITY + 1600 + 64 * bank + round, round % 4, bank, 0);
+      model.l2_parked[line[47:6]] = 1;
+
+      // entries below the swept one, in order
+      for (int below = 0; below < entry; below++) begin
+        if (below == (entry == 1 ? 0 : 1)) begin
+          if (round == 0) begin
+            void'(model.push_fetch(bank, with_noise(parked), random_wave()));
+          end
+        end else begin
+          filler = block_address(TAG_PARITY + 1800 + 64 * bank + 4 * round + below, 4 + round % 4, bank, 0);
+          fillers.push_back(model.push_fetch(bank, with_noise(filler), random_wave()));
+        end
+      end
+      fetches.push_back(model.push_fetch(bank, with_noise(line + 48'h20), random_wave()));
+      if (fillers.size() > 0) begin
+        wait_returns(fillers, "fillers below the swept entry");
+      end
+      repeat (20) @(posedge clk);
+
+      // the error goes into the swept line's tag write alone
+      read_counter(REG_ERR_DATA_COUNT, data_errors);
+      reg_write(REG_ERR_INJECT, 32'h2 | 32'(bank << 4));
+      model.l2_parked.delete(line[47:6]);
+      timeout = 0;
+      while (model.fill_last_line != line[47:6] && timeout < 500) begin
+        @(posedge clk);
+        timeout++;
+      end
+      if (entry == 1) begin
+        repeat (3) @(posedge clk);
+        first = model.push_fetch((bank + 1) % CLIENTS, with_noise(line), random_wave());
+        repeat (1 + round) @(posedge clk);
+        second = model.push_fetch((bank + 2) % CLIENTS, with_noise(line), random_wave());
+        fetches.push_back(first);
+        fetches.push_back(second);
+      end else begin
+        repeat (round) @(posedge clk);
+        fetches.push_back(model.push_fetch((bank + 1) % CLIENTS, with_noise(line), random_wave()));
+      end
+      wait_returns(fetches, "retirement sweep");
+      repeat (16) @(posedge clk);
+      read_counter(REG_ERR_DATA_COUNT, value);
+      value -= data_errors;
+
+      if (entry == 1) begin
+        answer_slot = first.return_cycle - 5;
+        second_slot = second.accept_cycle + 3;
+        if (second_slot == answer_slot) begin
+          second_slot++;
+        end
+        expected = second_slot <= answer_slot + 1 ? 1 : 2;
+        if (second_slot == answer_slot + 1) begin
+          next_to_answer++;
+        end
+        if (trace) begin
+          $display("bank %0d round %0d: answer slot %0d, second lookup's slot %0d, %0d l2 requests", bank, round,
+                   answer_slot, second_slot, model.requests_of(line[47:6]));
+        end
+        if (model.requests_of(line[47:6]) != expected || value != 2) begin
+          model.fail($sformatf("bank %0d entry 1: second lookup %0d slots after the last answer made %0d l2 requests and %0d data parity errors, expected %0d and 2",
+                               bank, second_slot - answer_slot, model.requests_of(line[47:6]), value, expected));
+        end
+      end else begin
+        if (model.requests_of(line[47:6]) == 1 && value == 0) begin
+          outcome = 0;
+        end else if (model.requests_of(line[47:6]) == 1 && value == 1) begin
+          outcome = 1;
+          joined_after_write++;
+        end else if (model.requests_of(line[47:6]) == 2 && value == 1) begin
+          outcome = 2;
+        end else begin
+          outcome = -1;
+          model.fail($sformatf("bank %0d entry %0d offset %0d: %0d l2 requests and %0d data parity errors for one fetch of a bad half",
+                               bank, entry, round, model.requests_of(line[47:6]), value));
+        end
+        if (trace) begin
+          $display("bank %0d entry %0d offset %0d: outcome %0d", bank, entry, round, outcome);
+        end
+        if (outcome >= 0 && outcome < last_outcome) begin
+          model.fail($sformatf("bank %0d entry %0d offset %0d: a later fetch of a bad half had an earlier outcome (%0d after %0d)",
+                               bank, entry, round, outcome, last_outcome));
+        end
+        if (outcome > last_outcome) begin
+          last_outcome = outcome;
+        end
+      end
+    end
+    if (entry == 1 && next_to_answer == 0) begin
+      model.fail($sformatf("bank %0d: no second lookup took the slot right after the last answer", bank));
+    end
+    if (entry > 1 && (joined_after_write == 0 || last_outcome != 2)) begin
+      model.fail($sformatf("bank %0d entry %0d: %0d fetches joined after the tag write, last outcome %0d", bank, entry,
+                           joined_after_write, last_outcome));
+    end
+    model.l2_parked.delete(parked[47:6]);
+    wait_drain();
+  endtask
+
+  // data parity errors fill every waiter slot of one entry. A line with a bad word 0 is refetched while the l2
+  // holds the lines in the entries below it, and three more fetches of the bad half join the entry, which stays
+  // in REQUEST. The entry is entry 2, 3, 0 and 1 in banks 0 to 3.
+  task automatic error_joins(int bank);
+    logic [47:0] bad;
+    logic [47:0] held [3];
+    int entry;
+    int data_errors;
+    entry = (bank + 2) % 4;
+    bad = block_address(TAG_PARITY + 2048 + bank, 12, bank, 0);
+    reg_write(REG_ERR_INJECT, 32'h2 | 32'(bank << 4));
+    fetch_one(bank, bad + 48'h20, random_wave());
+    read_counter(REG_ERR_DATA_COUNT, data_errors);
+    for (int below = 0; below < entry; below++) begin
+      held[below] = block_address(TAG_PARITY + 2100 + 4 * bank + below, 13 + below, bank, 0);
+      model.l2_parked[held[below][47:6]] = 1;
+      void'(model.push_fetch(bank, with_noise(held[below]), random_wave()));
+    end
+    model.l2_parked[bad[47:6]] = 1;
+    repeat (30) @(posedge clk);
+    for (int client = 0; client < CLIENTS; client++) begin
+      void'(model.push_fetch(client, with_noise(bad), random_wave()));
+    end
+    repeat (60) @(posedge clk);
+    for (int below = 0; below < entry; below++) begin
+      model.l2_parked.delete(held[below][47:6]);
+    end
+    model.l2_parked.delete(bad[47:6]);
+    wait_drain();
+    expect_requests(bad, 2, $sformatf("four fetches of a bad half in entry %0d", entry));
+    expect_counter(REG_ERR_DATA_COUNT, data_errors + 4, $sformatf("four fetches of a bad half in entry %0d", entry));
+  endtask
+
+  // a clean hit beside a tag parity error queues a scrub of the errored way, swept across the first writes of a
+  // fill in the same bank. The fill's victim is way 0, which holds the clean line in the scrubbed set, so a write
+  // that shared the scrub's slot would lose the clean line or the fill.
+  task automatic scrub_meets_fill(int bank);
+    logic [47:0] clean;
+    logic [47:0] errored;
+    logic [47:0] filled;
+    int timeout;
+    command(OP_INVALIDATE_ALL);
+    wait_command_done();
+    set_l2(20, 20, 100, 0, 0);
+    clean = block_address(TAG_PARITY + 2300 + 16 * bank, 14, bank, 0);
+    errored = block_address(TAG_PARITY + 2301 + 16 * bank, 14, bank, 0);
+    fetch_one(bank, clean, random_wave());
+    for (int offset = 0; offset < 12; offset++) begin
+      reg_write(REG_ERR_INJECT, 32'h1 | 32'(bank << 4));
+      fetch_one(bank, errored, random_wave());
+      filled = block_address(TAG_PARITY + 2320 + 16 * bank + offset, 16 + offset, bank, 0);
+      void'(model.push_fetch(bank, with_noise(filled), random_wave()));
+      timeout = 0;
+      while (model.requests_of(filled[47:6]) == 0 && timeout < 200) begin
+        @(posedge clk);
+        timeout++;
+      end
+      repeat (13 + offset) @(posedge clk);
+      void'(model.push_fetch((bank + 1) % CLIENTS, with_noise(clean + 48'h20), random_wave()));
+      wait_drain();
+      fetch_one((bank + 2) % CLIENTS, filled + 48'h20, random_wave());
+      fetch_one((bank + 3) % CLIENTS, clean, random_wave());
+      expect_requests(clean, 1, $sformatf("bank %0d offset %0d: clean line beside a scrubbed way", bank, offset));
+      expect_requests(filled, 1, $sformatf("bank %0d offset %0d: fill beside a scrub", bank, offset));
     end
   endtask
 
@@ -1460,6 +1763,10 @@ module icache_tb;
       end
     end
 
+    for (int entry = 1; entry < 4; entry++) begin
+      retire_sweep(entry, entry);
+    end
+
     // a fetch of half 0 of a line with a bad word 0 arrives around the cycle its tracker entry retires
     set_l2(20, 20, 100, 0, 0);
     for (int round = 0; round < 16; round++) begin
@@ -1529,6 +1836,14 @@ module icache_tb;
         end
       end
     end
+
+    set_l2(20, 20, 100, 0, 0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      error_joins(bank);
+    end
+    scrub_meets_fill(1);
+    scrub_meets_fill(3);
+    set_l2(6, 20, 100, 0, 0);
 
     // errors under traffic
     setup_overlay_and_patches(4);
@@ -1636,6 +1951,27 @@ module icache_tb;
         model.fail($sformatf("bank %0d set %0d: %0d l2 requests for one miss whose victim is way %0d", bank, set,
                              model.l2_requests_total - requests_before, victim));
       end
+    end
+  endtask
+
+  // four misses fill an empty set from way 0 up and a fifth follows with no hit in between, so the last lookup
+  // of the set before it was the fourth line's answer. The tree then points at way 0, and the other three lines
+  // must stay resident.
+  task automatic fifth_miss(int bank, int set, int tag);
+    logic [47:0] lines [5];
+    longint requests_before;
+    for (int index = 0; index < 5; index++) begin
+      lines[index] = block_address(tag + index, set, bank, 0);
+    end
+    for (int index = 0; index < 5; index++) begin
+      fetch_one(index % CLIENTS, lines[index] + 48'(32 * (index % 2)), random_wave());
+    end
+    requests_before = model.l2_requests_total;
+    for (int index = 1; index < 5; index++) begin
+      fetch_one((index + 1) % CLIENTS, lines[index] + 48'(32 * (index / 2 % 2)), random_wave());
+    end
+    if (model.l2_requests_total != requests_before) begin
+      model.fail($sformatf("bank %0d set %0d: the fifth miss after four fills did not take way 0", bank, set));
     end
   endtask
 
@@ -1983,6 +2319,13 @@ module icache_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       replacement_order(bank, 3 + 7 * bank, TAG_EDGE + 1300 + 16 * bank);
     end
+    for (int round = 0; round < 3; round++) begin
+      command(OP_INVALIDATE_ALL);
+      wait_command_done();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fifth_miss(bank, 1, TAG_EDGE + 1400 + 32 * round + 8 * bank);
+      end
+    end
 
     // refused and ignored accesses
     for (int op = 0; op < 8; op++) begin
@@ -2126,7 +2469,7 @@ module icache_tb;
     resident = block_address(TAG_EDGE + 1000, 31, 0, 0);
 
     for (int round = 0; round < 10; round++) begin
-      kind = round < 5 ? round : int'(model.random.below(5));
+      kind = round < 6 ? round : int'(model.random.below(6));
       setup_overlay_and_patches(3);
       fetch_one(0, resident, random_wave());
       set_clients(int'(model.random.below(20)), 0, int'(model.random.below(3)));
@@ -2176,11 +2519,28 @@ module icache_tb;
           check_cleared_state(resident);
         end
 
-        // both at once
+        // an invalidate all cut by a cache reset, which drops the command
+        5: begin
+          command(OP_INVALIDATE_ALL);
+          repeat (model.random.below(40)) @(posedge clk);
+          #(cycle_fraction(model.random.range(5, 95)));
+          cache_reset();
+          wait_ready();
+          reg_read(REG_STATUS, data);
+          if (data[0] || data[3]) begin
+            model.fail($sformatf("STATUS %h after a command cut by a cache reset", data));
+          end
+          check_cleared_state(resident);
+        end
+
+        // both together, the fabric reset starting anywhere in the cache reset and so ending before or after it
         default: begin
           fork
             cache_reset();
-            fabric_reset();
+            begin
+              #(cycle_fraction(model.random.below(1400)));
+              fabric_reset();
+            end
           join
 
           // the cache side may still be leaving its own reset
@@ -2190,6 +2550,31 @@ module icache_tb;
         end
       endcase
     end
+
+    // scan test mode bypasses both synchronizers and the cache reset's stages, so the strip leaves reset at the
+    // first edge after rst_n rises and ready comes four edges early. The fabric side must still see the cache
+    // side come up through the spine stage and answer accesses.
+    wait_drain();
+    test_mode = 1;
+    model.reset_bypass = 1;
+    #(cycle_fraction(30));
+    fork
+      cache_reset();
+      fabric_reset();
+    join
+    first_access_after_fabric_reset(RESP_ANY);
+    wait_ready();
+    check_identity();
+    check_cleared_state(resident);
+    drops = model.requests_of(resident[47:6]);
+    fetch_one(1, resident + 48'h20, random_wave());
+    expect_requests(resident, drops, "hit in test mode");
+    #(cycle_fraction(40));
+    cache_reset();
+    test_mode = 0;
+    model.reset_bypass = 0;
+    wait_ready();
+    check_identity();
 
     // a reset between the beats of a fill
     set_l2(20, 20, 100, 6, 0);
