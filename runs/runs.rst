@@ -173,3 +173,12 @@ the figure.
      - 74 congested cells, 568 router markers
      - 23 in 167 windows
      - hold buffers 6.1%
+   * - ``bank-05-outline``
+     - bank
+     - GDS at 100.872 x 85.860 um, sign-off passed and recorded
+     - +41.6 extracted
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 8,661 (6.0% hold buffers)
