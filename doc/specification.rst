@@ -615,87 +615,84 @@ south edge, the L2 port on the east edge, and AHB, clocks, resets and scan on
 the west edge. Data flows from the client pins at the spine into the banks on
 both sides and back, and misses flow east to the L2 port.
 
-The outline is sized for 53% flat utilization, which counts every standard
-cell and SRAM of both levels over the core. Before synthesis it was derived
-from about 0.14 um\ :sup:`2` per cell. The measured column is the first
-floorplan (first placement, runs/place-01-first.rst), with the cell area after
-the scan swap and before placement. The SRAM areas are the abstract views'
-and are estimates.
+The die is held to the RTL-freeze outline of 67,240 um\ :sup:`2` (see RTL
+freeze), 5:1 at about 580 x 116 um. Its height is set by the banks and the
+two bands that the east-west buses need, and the spine takes the width that
+the ends, the banks and the channels leave. The SRAM areas are the abstract
+views' and are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - Item
-     - Planned
      - First floorplan
-   * - Cells, 4 banks and the top
-     - 14,840 um\ :sup:`2`
-     - 15,271 um\ :sup:`2` (4 x 2,409.2 and 5,634.4)
-   * - SRAMs, 24 in banks and 3 at the top (est.)
-     - 16,992 um\ :sup:`2`
-     - 16,994 um\ :sup:`2`
+     - RTL-freeze outline
+   * - Bank
+     - 106.056 x 98.550 um
+     - 100.872 x 85.860 um
    * - Core
-     - 60,060 um\ :sup:`2`
-     - 604.368 x 112.590 um, 68,046 um\ :sup:`2`
+     - 604.368 x 112.590 um
+     - 579.312 x 113.400 um
    * - Die
-     - 590 x 114 um
      - 606.528 x 114.750 um
-   * - Flat utilization
-     - 48%
-     - 47.4%, from the areas above
-
-The first floorplan's flat utilization is below the planned 53%, because the
-bands, channels and ends, about 12,300 um\ :sup:`2` or 18% of the core, hold
-little beyond repeaters, clock buffers and the end logic. The spine was sized
-for the top's cells at 65% density around its SRAMs. The bank is sized for
-53% on its own, and the first placement reached 53.7% in it.
+     - 581.472 x 115.560 um, 67,195 um\ :sup:`2`
+   * - Spine
+     - 123.552 um
+     - 127.872 um
+   * - Channels
+     - 8.208 um
+     - 6.048 um
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 16 50
+   :widths: 22 16 62
 
    * - Region, west to east
-     - Planned
-     - First floorplan
+     - Width
      - Contents
    * - West end
-     - 10 um
      - 10.800 um
      - AHB slave, synchronizers, reset stages, clock entry, scan ports
    * - ``u_bank0``, ``u_bank1``
-     - 106 um each
-     - 106.056 um each
-     - Banks placed MY
+     - 100.872 um each
+     - Banks placed MY. The fill stage for banks 0 and 1 (``u_fill_spine``)
+       stands in the north band over the logic column of ``u_bank1``
    * - Spine
-     - 105 um
-     - 123.552 um
-     - Ingress, classify, crossbars, sequencer, registers, line-SRAM server
-       and the fill stage for banks 0 and 1. Overlay SRAMs stacked against
-       its west side and the patch SRAM against its east side, pin edges
-       facing the spine's centre
+     - 127.872 um
+     - Ingress, classify, crossbars, sequencer, registers and the line-SRAM
+       server. Overlay SRAMs stacked against its west side and the patch SRAM
+       against its east side, pin edges facing the spine's centre
    * - ``u_bank2``, ``u_bank3``
-     - 106 um each
-     - 106.056 um each
+     - 100.872 um each
      - Banks placed R0
    * - East end
-     - 12 um
      - 12.960 um
      - L2 request slots and arbiter, outstanding bits, fill port and fill
        register
 
-In the first floorplan a channel of 8.208 um separates each bank from its
-neighbouring bank or from the spine, and a margin of 1.080 um runs round the
-core. The bank outline is 106.056 x 98.550 um, 363 rows of cells with a
-margin row along its north and south edges. The core is 112.590 um tall,
-which leaves a band of 7.020 um (26 rows) along each long edge for east-west
-routing on M2 to M7 and for repeaters. Channels are plain and at most 10 um
-wide, as are those between a bank and the spine's SRAMs.
+A channel of 6.048 um separates each bank from its neighbouring bank or from
+the spine, and a margin of 1.080 um runs round the core. The south band is
+12.690 um (47 rows) and the north band 14.850 um (55 rows), because each bank
+has twice as many pins on its north edge as on its south edge. The two overlay
+SRAMs stack to 93.6 um, 7.7 um more than a bank, so they stand into both
+bands at the spine, where the bands' wires end. The spine's cells come to
+65% of its area outside the SRAMs' halos and pin strips.
+
+The bank is 318 rows tall: the 84 um data SRAMs, a whole row clear of their
+halo along the north edge, and a margin row along each long edge. With less,
+the grid check found the column's rails unconnected. The logic column between
+the data SRAMs is sized for the bank's cells at 55% after the scan swap, and
+the bank comes to 69% of its core with the SRAMs counted whole. At the first
+floorplan's 53% of the bank's core, four banks alone took 44,500
+um\ :sup:`2` of the 67,240.
 
 Inside a bank the two data SRAMs stand against its west and east edges with
 their pin edges facing a central logic column, so adjacent banks meet back to
-back. The four tag SRAMs stand in two stacks near the north end of the column,
-their pins facing the compare logic in a 10.8 um gap between the stacks.
+back. The four tag SRAMs stand in two stacks halfway up the column, their pins
+facing the compare logic in a 10.8 um gap between the stacks. At the north end
+of the column the stacks left the pin rows above them one narrow path round
+each side, and the bank's global route overflowed there (413 after the tree).
 Every SRAM pin edge has a 1 um halo and a 1.5 um strip kept free of cells in
 global placement for hold buffers. Bank ports are M5 pins on the bank's north
 and south edges over the logic column: requests, commands, status, reset,
@@ -703,6 +700,11 @@ scan and the upper half of the return data on the north edge toward the
 spine, fills on the other half of the north edge, and the rest of the return
 and the miss request on the south edge. The top reaches them from M6 and from
 the bands.
+
+Each flop of the east and west ends' regions keeps the inverter behind its
+output (the scan flops have only QN) in its region. Left to the placer, the
+inverters of the fill register went to the centre of their loads, in the
+spine, and each fill bit crossed ``u_bank2`` three times.
 
 Client 0 and 1 pins are on the north edge of the spine and client 2 and 3
 pins on its south edge, each client on its own half. Banks route on M1 to M5.
@@ -860,36 +862,38 @@ tree in the west end.
 Each bank is hardened against a declared clock latency, from the clock port
 to its ``clk`` pin, and the top must match it within 25 ps in every instance at
 each corner. The latency is declared for each corner because the path is
-mostly buffer delay, which falls faster at FF than the wire RC does. The plan
-declared 260 ps at SS and 160 ps at FF. The first top tree with SLVT trunk
-buffers reached the bank pins at 329 to 335 ps at SS and 252 to 258 ps at FF,
-each corner timed alone on placement wire estimates, since the branch to each bank runs out to
-the spine's centre and back. The declaration follows that tree. The bank's own
-constraints count its port budgets from its mean clock arrival, so the change
-leaves the hardened bank as it is.
+mostly buffer delay, which falls faster at FF than the wire RC does. The
+plan's 260 and 160 ps did not allow for the branch to each bank, which runs
+out to the spine's centre and back. The declaration is the tree's own
+latency, with no padding, since the whole budget must stay under the 595 ps
+insertion limit:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Figure
+   * - Share of the clock budget
      - SS
      - FF
      - Limit
    * - Declared bank latency, clock port to bank pin
-     - 330 ps
-     - 255 ps
+     - 275 ps
+     - 200 ps
      - matched within 25 ps
-   * - Bank insertion, pin to flip-flops and SRAM pins
-     - about 200 ps
-     - about 125 ps
+   * - Bank insertion, pin to flip-flops and SRAM pins (spread)
+     - 180 to 235 ps (55 ps)
      -
-   * - Arrival at every flip-flop and SRAM clock pin
-     - about 530 ps
-     - about 380 ps
+     -
+   * - Top's flip-flops and SRAMs, balanced to the bank's mean
+     - about 485 ps
+     -
+     -
+   * - Latest arrival at any flip-flop or SRAM clock pin
+     - about 535 ps
+     -
      - at most 595 ps
    * - Skew over every flip-flop and SRAM pin of both levels
-     -
+     - the bank's spread, the instance match and the top's spread
      -
      - at most 100 ps
    * - Hold buffers, per instance
@@ -897,11 +901,22 @@ leaves the hardened bank as it is.
      -
      - under 10% of cell area
 
-The bank insertion is the mean arrival that sign-off reads on the routed bank
-(bank-02-leaf-chains). The arrivals are estimates until the clock table of the
-routed strip replaces them. The mean clock arrival at the strip's registers
-is also the clock latency that the client and L2 port budgets count from. The
-SDC takes it from ``at_mean_arrival`` at each corner, and the cores and the L2
+The skew limit leaves the bank at most about 50 ps of its own spread, since
+the four instances' pins and the top's leaves take the rest. The bank's tree
+was 79 ps wide at the first outline, because a gate with one branch clocks its
+flops up to 60 ps before the large gates'. Each gate, and the stand-in buffer
+of the ungated flops and SRAMs, now gets delay buffers at its input up to the
+latest group's mean (62 buffers), which narrowed the tree to 40 ps on
+placement wires and 55 ps on the bank's extracted wires (its SS view, run
+bank-05-outline). The top's trunk and H-tree are estimated on M6, where the
+router lays them. Estimated on M5, the first outline's tree reached the bank
+pins 38 to 59 ps before the extracted wires did.
+
+The bank insertion is the range that the bank's SS timing view gives for its
+clock tree. The arrivals are estimates until the clock table of the routed
+strip replaces them. The mean clock arrival at the strip's registers is also
+the clock latency that the client and L2 port budgets count from. The SDC
+takes it from ``at_mean_arrival`` at each corner, and the cores and the L2
 must clock their port registers with the same arrival.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree
@@ -1234,10 +1249,10 @@ The RTL is frozen at commit 4c76c8f. From then on an RTL change needs a reason
 from a report, a review or a failing test. The placed strip (place-07-reset-stages
 with the bank of the same commit) holds 18,643 um\ :sup:`2` of standard cells
 and 16,994 um\ :sup:`2` of SRAMs, which at 53% flat utilization gives a core of
-67,240 um\ :sup:`2`, about 580 x 116 um at 5:1. The implemented die is
-638.928 x 128.250 um (81,942 um\ :sup:`2`, 44.4% flat utilization), because its
-height is set by the banks and the bands that the east-west buses need, and its
-width by the channels, the ends and the spine at 55% density.
+67,240 um\ :sup:`2`, about 580 x 116 um at 5:1. The first implemented die
+was 638.928 x 128.250 um (81,942 um\ :sup:`2`, 44.4% flat utilization), with
+banks at 53% of their own core. The die is now 581.472 x 115.560 um
+(67,195 um\ :sup:`2`), with the banks at 69% of theirs (see Floorplan).
 
 Protocol models
 ---------------
