@@ -87,3 +87,17 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.run FORCE
 
 .PHONY: model
 model: $(foreach m,$(MODEL_CHECKS),$(MODEL_DIR)/$(m).pass) $(MODEL_FAULT_TARGETS)
+
+# bank invariants behind the mutants that no test reaches. line_read_open drops the command rule of the bank's
+# contract and is expected to fail, which sby counts as a pass.
+PROOF_DIR := $(BUILD)/proofs
+PROOF_TASKS := line_read line_read_open write_step
+
+.PHONY: proofs
+proofs:
+	@mkdir -p $(PROOF_DIR)
+	@for task in $(PROOF_TASKS); do \
+	  (cd tb/proofs && timeout 600 sby -f --prefix $(abspath $(PROOF_DIR))/$$task bank_invariants.sby $$task) \
+	    >$(PROOF_DIR)/$$task.log 2>&1 || { tail -n 20 $(PROOF_DIR)/$$task.log; echo "proof $$task failed"; exit 1; }; \
+	  grep -h "DONE" $(PROOF_DIR)/$$task.log | tail -n 1; \
+	done
