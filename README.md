@@ -66,26 +66,50 @@ bank's timing views as well.
 
 ## Known gaps of the testbench
 
-The mutant checks pass, but these survivors and gaps remain (from the last
-`signoff run --only mutants` of each level):
+From the last `signoff run --only bench,mutants` of each level (bank: mutants
+29 of 30, control 17 of 20; top: 29 of 30, control 18 of 20), these
+survivors remain:
 
-* Bank mutant 1 and control 106 (a tracker entry's tag-written flag set
-  early) survive the retirement sweep of `+test=parity`, for a reason not yet
-  found.
-* Bank mutant 14 (the wrong entry compared at E3 in the retire rule) needs a
-  lookup exactly four issue slots after a data-error join, and the bench has
-  no cycle-exact model of the bank's issue slots.
-* Bank mutants 9, control 101 and 107 (the tag walk's pseudo-LRU clear) and
-  control 94 (an invalidate-line read during the walk) are believed to change
-  no output. That is an argument, not a proof.
-* Top mutant 23 (the reset synchronizer's bypass stuck) survives because the
-  bench holds `test_mode` at 0. Top survivors 26, 28 and control 92, 93, 98,
-  102 and 108 have not been analysed, and the top's control draw passes
-  exactly at its 70% bar.
-* That a bank's return queue reaches its depth of six is shown only by bank
-  mutants 3 and 25 being caught.
-* `+test=server` measures one client alone on the line server, not several
-  clients or the server together with the banks.
+* Bank mutant 9 and controls 101 and 107 (the tag walk's pseudo-LRU clear)
+  are argued to change no output: every tree bit that a victim choice reads
+  was written by a touch since the walk, or its pair is wholly claimed. A
+  proof with the tag SRAMs modelled did not finish in 25 minutes, so neither
+  a proof nor a test stands.
+* Bank control 94 is proved unreachable under the bank's contract (`make
+  proofs`, task `line_read`). The bank's mutant draw drives the bank's ports
+  without that contract, so no test can catch it.
+* Top control 102 is proved equivalent (`make proofs`, task `write_step`):
+  the write step is zero whenever no sequence runs.
+* Top mutant 26 should be unreachable by the replay rule. A proof attempt
+  failed on a counterexample with two entries for one line, which free SRAM
+  read data allows, so neither a proof nor a test stands.
+* Top control 92 is visible only when bank 1's sixth queue entry moves to
+  entry 4 in the very next cycle while the two youngest entries belong to
+  different clients. No test reaches that yet.
+* That a bank's return queue reaches its depth of six is not checked
+  directly. The ports do not show it, and it is shown only by caught mutants.
+
+The reset rules of the specification are tested with these gaps:
+
+* Both resets together are run only with the fabric reset starting inside
+  the cache reset. A cache reset asserted while the fabric reset is already
+  low is not tested.
+* Resets are swept over each cycle of a register write's crossing (both
+  resets) and of a command write's crossing (fabric reset only). A cache
+  reset during a command write, either reset during a register read, and
+  both resets together during any crossing are not swept.
+* No reset is placed in a chosen cycle of a client request or an L2
+  miss-request handshake; those meet a reset only at random points of the
+  traffic in `+test=resets`.
+* A random start state is used only at power-up (`+test=resets +seed=7` and
+  the gate simulations).
+* Every reset is held for exactly its minimum length.
+* Scan test mode is run once in each `+test=resets` run, with functional
+  traffic only. Scan shift is checked by `make scan_shift`, not the bench.
+* The bench checks that `ahb_hrdata` changes only at the edge that ends a
+  waited access, and that the first access after a reset in test mode comes
+  no earlier than edge 34. Neither rule is written in the interface
+  document.
 
 ## Layout of the repository
 
@@ -107,7 +131,8 @@ The mutant checks pass, but these survivors and gaps remain (from the last
 The build needs OpenROAD, Yosys (with `read_slang`), Verilator, Icarus
 Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`
 and the `signoff` command, which is the project's sign-off: only its verdict
-SIGNOFF PASS counts as signed off. `make model` also needs Debian's `rumur`.
+SIGNOFF PASS counts as signed off. `make model` also needs Debian's `rumur`,
+and `make proofs` SymbiYosys (`sby`) with its ABC engine.
 
 ## Use
 
@@ -125,8 +150,10 @@ sign-off checks of both levels. It ends with a line `N passed, N failed`.
 | `make bank_views` | the bank's abstract and SS, TT and FF timing views from its final layout (`BANK_VIEW_SOURCE=3_place` gives placed views) |
 | `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, global and detailed routing (`ROUTE_ITERATIONS`, 6) with its ECO stage, and GDS with the bank's layout merged in |
 | `make final_pictures` | pictures of both final layouts |
-| `make handoff` | the hand-off views of both levels in `build/handoff` |
-| `make own_checks` | the project's own checks: reset simulation, scan shift, flat utilization, Vt mix, crossing tracks, flat timing, clock table |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, each read back in the tool that uses it (`make handoff_cases` sees each read-back fail on a bad input) |
+| `make reports RUN=NAME COMMIT=HASH` | the delivered clock table and port-budget report in `doc/reports/` |
+| `make proofs` | the bank invariant proofs that settle mutants no test reaches (sby) |
+| `make own_checks` | the project's own checks: reset simulation, scan shift, flat utilization, Vt mix, crossing tracks, flat timing, clock table, the bank's port budgets in its four placed contexts |
 | `make signoff` | every level to GDS, then the sign-off command at both levels and the own checks; it fails until every item of the pending lists is closed |
 | `make model` | the Murphi models (outside CI, about 8 minutes) |
 | `make ci` | the CI run |
