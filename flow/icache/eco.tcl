@@ -134,7 +134,7 @@ set ::clock_tree_built 1
 read_constraints 0
 kit_settings
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 $route_adjustment
 set_global_routing_layer_adjustment M6-M7 $long_route_adjustment
 set block [ord::get_db_block]

@@ -125,8 +125,10 @@ set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
 
 # global route
-# signals and the tree use M2 to M7, and M6 and M7 are the only layers over a bank
-set_routing_layers -signal M2-M7 -clock M2-M7
+# signals use M2 to M7, and M6 and M7 are the only layers over a bank. The tree keeps to M4 to M7: routed
+# among the signals on M2 and M3 as well, it reached the bank pins at 301 to 346 ps at SS against the 273 to 276
+# ps it was balanced to on M6.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 $route_adjustment
 set_global_routing_layer_adjustment M6-M7 $long_route_adjustment
 
@@ -175,16 +177,20 @@ estimate_parasitics -global_routing
 report_clock "global route"
 report_worst_slack -max
 report_tns -max
-# extracted, the routed wires' detours left 681 pins over the slew limit, so repair keeps a margin
-repair_design -slew_margin 20
+repair_design
 report_worst_slack -max
 report_tns -max
 
-# setup on the routed layers. Each buffer reroutes its nets here, which is affordable now that about a hundred
-# endpoints fail at global route; with 2,300 failing, on the first outline, the repair had not ended after an hour.
-repair_timing -setup -repair_tns 100 -setup_margin 10
+# setup on the routed layers by sizing, Vt and pin swaps only. Every change reroutes its nets here, and a
+# repair that also buffered had not ended after an hour.
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_worst_slack -max
 report_tns -max
+
+# the routed wires' detours left 681 pins over the slew limit on the first outline's extracted wires, so a
+# pass on the placement's estimate, which reroutes nothing, keeps a margin
+estimate_parasitics -placement
+repair_design -slew_margin 20
 
 # hold is repaired on the placement's wire estimate, because on global-route parasitics every inserted
 # buffer reroutes its nets, and 2,300 endpoints had not finished after 45 minutes
