@@ -82,6 +82,17 @@ proc read_parasitics {} {
 # on real wires, and again after them, because a load set after read_spef is timed wrongly until it is read again.
 read_parasitics
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
+
+# OpenSTA drops the kit's clock gates' unconditioned rising arc once SE is known to be 1. In shift mode their SE pins
+# are therefore held at 0, ahead of the constraints so that the mean clock arrival counts every register. The scan flops
+# still see scan_en at 1, every arc of a gate stays enabled while ENA is unknown, and warning 1521 would name each pin.
+if {$mode eq "shift"} {
+  set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICGx*"] -filter "name == SE"]
+  puts "flat: SE held at 0 on [llength $gate_enables] clock gates in shift mode"
+  suppress_msg 1521
+  set_case_analysis 0 $gate_enables
+}
+
 foreach file $sdc_files {
   read_sdc $file
 }
@@ -120,5 +131,30 @@ foreach line [lrange [split $annotation \n] 1 end] {
 puts "flat: [llength $unannotated] loaded nets without parasitics"
 if {[llength $unannotated] > 0} {
   puts "flat: no parasitics on [lrange $unannotated 0 9] in $mode at $corner"
+  exit 1
+}
+
+# registers without a rising clock edge
+# a register that no clock edge reaches drops out of every check without a warning
+sta::worst_slack_cmd max
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set clocked 0
+  while {!$clocked && [$paths has_next]} {
+    set clocked [string match {* (clock *} [[$paths next] tag]]
+  }
+  $paths finish
+  if {!$clocked} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "flat: [llength $unclocked] of [llength $clock_pins] register clock pins have no rising clock arrival in $mode at $corner"
+if {[llength $unclocked] > 0} {
+  puts "flat: unclocked [lrange $unclocked 0 9]"
+}
+if {[llength $unclocked] > 5} {
+  puts "flat: more than 5 register clock pins have no rising clock arrival in $mode at $corner"
   exit 1
 }

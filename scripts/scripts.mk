@@ -26,7 +26,7 @@ comma := ,
 OWN_CHECKS := reset_sim scan_shift flat_utilization vt_mix crossing_tracks flat_timing clock_table port_budgets
 OWN_CASES := $(addsuffix _case,$(OWN_CHECKS))
 
-.PHONY: signoff own_checks own_cases $(OWN_CHECKS) $(OWN_CASES) reset_sim_rtl reset_sim_netlist reports
+.PHONY: signoff own_checks own_cases $(OWN_CHECKS) $(OWN_CASES) flat_timing_unclocked_case reset_sim_rtl reset_sim_netlist reports
 
 # the log keeps everything, the terminal gets the figures and the last lines of a failure
 # usage: $(call logged,NAME,COMMAND)
@@ -163,6 +163,12 @@ flat_timing_%:
 flat_timing_case:
 	$(call expect_failure,flat_timing_case,$(call flat_inputs,func,SS) SDC=tests/cases/flat_timing_fast_clock.sdc \
 	  $(STA_RUN) scripts/flat_timing.tcl,negative slack in func at SS)
+
+# the clock gates held open by case analysis, as the shift constraints alone leave them
+flat_timing_unclocked_case:
+	$(call expect_failure,flat_timing_unclocked_case,$(call flat_inputs,shift,SS) \
+	  SDC="constraints/$(CHECK_LEVEL).shift.sdc tests/cases/flat_timing_gates_held.sdc" \
+	  $(STA_RUN) scripts/flat_timing.tcl,more than 5 register clock pins have no rising clock arrival in shift at SS)
 
 # clock table at both corners, against the declared latencies in scripts/clock_targets.tcl
 clock_table:
