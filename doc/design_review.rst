@@ -119,9 +119,12 @@ Review of the plan
        a 7 um band along each long edge. The specification keeps a track
        budget for each crossing under 75%.
      - The top's global route without overflow and its congestion map, in
-       ``make signoff``. The first placement overflowed and used 82% of the
-       tracks over ``u_bank1`` and 77% over ``u_bank2`` (first placement,
-       runs/place-01-first.rst), so this row is open
+       ``make signoff``. At the 67,240 um\ :sup:`2` outline the placement
+       uses 55.2% of the tracks over ``u_bank1`` and 58.8% over ``u_bank2``,
+       and global routing leaves 28 overflows after placement and 42
+       congested cells after repair, none over a bank
+       (runs/top-be-03-outline.rst). The row stays open on those cells and
+       on the 5,046 router markers at the overlay SRAMs' pin edge
    * - 11
      - Port registers on both sides of each partition crossing push the
        return to E9 and the client's sample to E10.
@@ -147,7 +150,8 @@ Review of the plan
      - The bank latency is declared for each corner, SS and FF, and the
        clock table reports both.
      - The clock table at SS and FF for all four instances, in
-       ``make signoff``
+       ``make signoff`` (doc/reports/clock_table.rst, from
+       runs/top-be-03-outline.rst)
 
 Second review
 -------------
@@ -209,9 +213,10 @@ Second review
        integration notes require the cores and the L2 to clock their port
        registers with the same arrival.
      - Both SDCs apply the port delays against ``at_mean_arrival``, and the
-       integration notes state the requirement. Port budgets and
-       port-register skew in the sign-off timing at SS and FF, in ``make
-       signoff``, not yet run because the top has no clock tree
+       integration notes state the requirement. Port-register skew in the
+       sign-off timing at SS and FF, and the bank's budgets in its four
+       placed contexts (``make port_budgets``, doc/reports/port_budgets.rst),
+       on the routed strip of runs/top-be-03-outline.rst
    * - S5
      - The top's IR-drop check sees only the top's own cells and its three
        SRAMs (21 mW). Each bank draws its 20 mW of SRAMs and its logic
@@ -360,4 +365,7 @@ a review by anyone outside the design work.
        arrival, so the hardened bank is unchanged, and the arrivals stay
        under the 595 ps limit.
      - The clock table of the routed strip (``make clock_table``), and the
-       top's clock stage, which tunes the bank latency to the declaration
+       top's clock stage, which tunes the bank latency to the declaration.
+       At the 67,240 um\ :sup:`2` outline the declaration is 275 ps at SS and
+       200 ps at FF, the tree's own latency on M6 wires, so that the latest
+       arrival stays under 595 ps (runs/top-be-03-outline.rst)

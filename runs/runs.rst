@@ -182,3 +182,12 @@ the figure.
      - 0
      - 0
      - 8,661 (6.0% hold buffers)
+   * - ``top-be-03-outline``
+     - top
+     - GDS at 581.472 x 115.560 um, whole sign-off run (open), own checks
+     - -101.6 extracted (-245.6 flat)
+     - -3.5
+     - -41.2 (FF)
+     - 28 after placement, 42 congested cells, 5,046 router markers
+     - 492
+     - 67,195 die, hold buffers 5.9%

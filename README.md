@@ -10,16 +10,17 @@ AHB-Lite slave and the invalidation sequencer. The strip has 27 SRAMs.
 
 ![routed strip](doc/pictures/icache_route.png)
 
-The design is **not signed off**. The bank partition is signed off: its
-whole sign-off run reads SIGNOFF PASS and its figures are recorded in
-`runs/signoff.csv` (`runs/bank-04-eco-rounds.rst`). The top level is routed
-to GDS with the four banks' layout merged in, and its whole sign-off
-runs (`runs/top-be-02-first-route.rst`, on the routed database, since the
-ECO stage does not yet finish) pass 21 checks and fail on setup (-225 ps),
-hold at the spine SRAMs (-53 ps), clock and signal slew, IR drop on VSS
-(8.56%), and 568 router markers in the congested spine with their shorts
-and spacing errors. Every open item stands in `signoff/pending` with its figure, and
-the testbench's known gaps are listed below.
+The design is **not signed off**. The bank partition is signed off at its
+new outline of 100.872 x 85.860 um: its whole sign-off run, and its release
+run, read SIGNOFF PASS, and its figures are recorded in `runs/signoff.csv`
+(`runs/bank-05-outline.rst`). The top level is re-floorplanned to the
+RTL-freeze outline of 67,240 um2 (581.472 x 115.560 um, 67,195 um2), routed
+to GDS with the four banks merged in. Its whole sign-off run stays open
+(`runs/top-be-03-outline.rst`) on setup and hold misses, clock and signal
+slew, the clock budget, IR drop on both rails, and 5,046 router markers along the pin
+edge of the overlay SRAMs in the spine, with their shorts and DRC markers.
+Every open item stands in `signoff/pending` with its figure, and the
+testbench's known gaps are listed below.
 
 ## RTL freeze
 
@@ -27,9 +28,9 @@ The RTL is frozen at commit 4c76c8f: 16,301 cells in each bank
 (`RQ_DEPTH` 6) and 34,473 at the top, 99,677 synthesized over the strip,
 with 27 SRAMs. At 53% flat utilization the placed cells and SRAMs
 (35,637 um2) give a core of 67,240 um2, about 580 x 116 um at 5:1. The
-implemented die is 638.928 x 128.250 um (44.4% flat utilization), because
-the banks and the routing bands set its height. An RTL change from now on
-needs a reason from a report, a review or a failing test.
+implemented die is 581.472 x 115.560 um (67,195 um2), with each bank at
+100.872 x 85.860 um. An RTL change from now on needs a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
@@ -41,28 +42,31 @@ bank's timing views as well.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, `signoff run --only bench` |
+| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, top sign-off of top-be-03-outline |
 | hit latency, port to port | at most 8 cycles | 8 cycles | bench `+test=workload` |
 | line-SRAM server rate, one client | one fetch per cycle | 1.00 return per cycle | bench `+test=server` |
 | bank cells | about 22,000, at most 44,000 | 16,301 synthesized (`RQ_DEPTH` 6) | `make synth`, commit af4d383 |
 | top cells | about 18,000, at most 36,000 | 34,473 synthesized | `make synth`, commit 4c76c8f |
-| SLVT share | at most 25% of cells | 6.3% of the strip's 132,703 cells | `make vt_mix` on top-be-02-first-route |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage` (bank configuration) |
-| mutants | 85% of 30, 70% of 20 in control | bank 90% and 75%, top 90% and 70% | `signoff run --only mutants` |
-| bank setup slack, placed | no worse than -47 ps | +46 ps | `make place_bank`, commit af4d383 |
-| top setup slack, placed | no worse than -47 ps | -35.8 ps, TNS -0.13 ns | `runs/place-07-reset-stages.rst` |
-| top global-route overflow | none | 87 after placement, 74 congested cells after repair at global route, 568 router markers after six detailed-route iterations | `runs/top-be-02-first-route.rst` |
-| bank routed slack, extracted | setup and hold met at SS and FF | setup +27.8 ps (SS), hold +6.0 ps (FF), sign-off's extraction | `runs/bank-04-eco-rounds.rst`, `signoff run` (SIGNOFF PASS) |
-| bank internal insertion | about 200 ps at SS (specification) | 205 ps mean at SS, 130 ps at FF, skew 79 ps | `runs/bank-03-packed-client.rst` |
-| declared bank latency, matched within 25 ps | 330 ps SS, 255 ps FF | 271 to 292 ps SS, 203 to 223 ps FF, extracted (miss) | `make clock_table` on top-be-02-first-route |
-| insertion delay, every flop and SRAM pin | at most 595 ps | 565 ps at SS, 400 ps at FF, latest over both levels; skew 125 ps SS, 109 ps FF against 100 (miss) | `make clock_table` on top-be-02-first-route |
-| hold buffers | under 10% of cell area | bank 7.26%, top 6.07% before its ECO stage | `make clock_table` on top-be-02-first-route |
-| bank IR drop | at most 1% (bank share) | 0.85% | `runs/bank-03-packed-client.rst` |
-| bank power | SRAMs 20 mW assumed | 43.8 mW, 38.2 of it SRAMs (estimate, workload activity) | `runs/bank-03-packed-client.rst` |
-| track use over the inner banks | under 75% | 51.0% over `u_bank1`, 60.4% over `u_bank2`, routed | `make crossing_tracks` on top-be-02-first-route |
-| top routed slack, extracted | setup and hold met at SS and FF | setup -225 ps (SS), hold -53 ps (FF) on the bank views; flat -329 ps and -53 ps; before the ECO stage | `runs/top-be-02-first-route.rst` |
-| top IR drop | at most 2% (top share) | VSS 8.56% (miss); VDD not computed, its feed points at y = 125 um miss the straps | `runs/top-be-02-first-route.rst` |
-| strip power | reported | 226 mW (estimate, abstract SRAM views) | `runs/top-be-02-first-route.rst` |
+| die area (goal) | at most 67,240 um2 | 67,195 um2 (581.472 x 115.560 um) | top sign-off, `goals`, top-be-03-outline |
+| SLVT share | at most 25% of cells | 6.8% of the strip's 127,560 cells | `make vt_mix` on top-be-03-outline |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches at the top | `signoff run --only coverage`, commit fc19f1d |
+| mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 85%, top 96.7% and 90% | `signoff run --only mutants`, commit fc19f1d |
+| bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
+| top setup slack, placed | no worse than -47 ps | +0.8 ps | `runs/top-be-03-outline.rst` |
+| top global-route overflow | none | 28 after placement, 42 congested cells after repair at global route, 5,046 router markers after seven detailed-route iterations (miss) | `runs/top-be-03-outline.rst` |
+| bank routed slack, extracted | setup and hold met at SS and FF | setup +41.6 ps (SS), hold +5.4 ps | `runs/bank-05-outline.rst`, `signoff run` (SIGNOFF PASS) |
+| bank internal insertion | within the clock budget of the specification | 180 to 235 ps at SS from the bank's pin (55 ps), its SS view | `runs/bank-05-outline.rst` |
+| declared bank latency, matched within 25 ps | 275 ps SS, 200 ps FF | 312 to 322 ps SS, 237 to 247 ps FF, extracted (miss) | `make reports` (`doc/reports/clock_table.rst`) on top-be-03-outline |
+| insertion delay, every flop and SRAM pin | at most 595 ps | 618.8 ps at SS, 414.3 ps at FF; skew 147.5 ps SS, 129.2 ps FF against 100 (miss) | `doc/reports/clock_table.rst` on top-be-03-outline |
+| hold buffers | under 10% of cell area | bank 5.95%, top 5.94% | `doc/reports/clock_table.rst` on top-be-03-outline |
+| bank IR drop | at most 1% (bank share) | 0.61% VDD, 0.57% VSS | `runs/bank-05-outline.rst` |
+| bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-05-outline.rst` |
+| track use over the banks | under 75% | 55.7% over `u_bank1`, 59.1% over `u_bank2`, routed | `make crossing_tracks` on top-be-03-outline |
+| flat utilization | reported | 56.6% of the core | `make flat_utilization` on top-be-03-outline |
+| top routed slack, extracted | setup and hold met at SS and FF | setup -101.6 ps (SS), hold -41.2 ps (FF) on the bank views; flat -245.6 ps and -41.2 ps | `runs/top-be-03-outline.rst` |
+| bank port budgets in the placed contexts | met at SS and FF | late misses down to -356 ps at SS in func mode (miss) | `make reports` (`doc/reports/port_budgets.rst`) on top-be-03-outline |
+| top IR drop | at most 2% (top share) | VDD 7.94%, VSS 9.56% (miss) | `runs/top-be-03-outline.rst` |
+| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-03-outline |
 
 ## Known gaps of the testbench
 
