@@ -228,8 +228,11 @@ Second review
        supply pins. That is the sign-off command's default for a hardened
        block, so the top's configuration names no figure for the bank.
      - The top's static IR drop with the bank loads, in ``make signoff``.
-       The first run on the routed top had no feed points in its
-       configuration and computed no drop; the bump points are listed since
+       With the bump feed points on the M9 straps, both rails are computed
+       on the routed strip with every bank's load: VDD 7.94% and VSS 9.56%
+       against the top's 2% (runs/top-be-03-outline.rst), so this row is
+       open. The bands have no M8 rows, and their cells draw through the M5
+       straps
 
 Faults found by the protocol models
 -----------------------------------

@@ -78,7 +78,7 @@ Pins
 Pins are placed by the floorplan on the routing tracks of their layer and
 spread evenly over their span, the north and south rows clear of the M5 supply
 straps. Each is 0.4 um deep from the die edge. The spans below are those of
-the placement at the current outline (top-be-03), measured from the die's
+the placement at the current outline (top-be-03-outline), measured from the die's
 south-west corner. Within one client's span the bits of its buses are
 interleaved by index, single-bit ports first, so bit *n* of all that client's
 buses lies in one group.
@@ -165,7 +165,7 @@ Each bank is hardened against a declared clock latency from the strip's
 ``clk`` port to the bank's ``clk`` pin, 275 ps at SS and 200 ps at FF. The top
 must meet it within 25 ps in all four instances at each corner. The bank's
 own constraints count its port budgets from the mean clock arrival at its
-registers, 212 ps after its pin at SS and 129 ps at FF (bank-05, estimates on
+registers, 212 ps after its pin at SS and 129 ps at FF (bank-05-outline, estimates on
 the abstract SRAM views), so a change of the declaration leaves the hardened
 bank as it is. The declaration follows the routed tree of the previous outline,
 which reached the bank pins at 271 to 292 ps at SS and 203 to 223 ps at FF
@@ -189,28 +189,30 @@ period, not from the strip's.
      - SS
      - FF
      - Limit
-   * - Mean arrival at the top's registers, which the cores and the L2
+   * - Mean arrival at the strip's flip-flops, which the cores and the L2
        must match
-     - 505 ps
-     -
+     - 513 ps
+     - 354 ps
      - within 25 ps
-   * - Arrival over the top's registers
-     - 478 to 545 ps
-     - 258 to 304 ps
+   * - Arrival over the top's flip-flops and SRAMs
+     - 471 to 619 ps
+     - 285 to 414 ps
      - at most 595 ps
    * - Arrival at the four banks' clock pins
-     - 273 to 276 ps
-     -
+     - 312 to 322 ps
+     - 237 to 247 ps
      - within 25 ps of the declaration
    * - Declared bank latency
      - 275 ps
      - 200 ps
      -
 
-The arrivals are estimates of top-be-03, with the clock trees of the current
-outline timed on the placement's wire estimates. They are replaced by the
-clock table of the routed strip, which is handed over with the views. An empty
-cell has no figure yet.
+The arrivals are those of the routed strip of top-be-03-outline, on its
+extracted wires (doc/reports/clock_table.rst and doc/reports/port_budgets.rst).
+They miss the strip's own clock budget: the banks' pins arrive 37 to 47 ps
+after the declaration and the latest flip-flop at 619 ps, so these figures
+will move when the tree is rebuilt. The SRAM timing under them is the
+abstract views', and the figures are estimates.
 
 The AHB budgets count in the same way from the mean arrival of ``ahb_hclk`` at
 the fabric-domain registers. On the routed layout of the previous outline
@@ -414,7 +416,7 @@ passes on, because ASAP7's ``SDFH`` cells have only an inverted output.
      - 88
 
 The chains hold 25,550 flip-flops. The lengths are those of the stitch at the
-current outline (bank-05 and top-be-03). A full load takes 2,006 shift cycles,
+current outline (bank-05-outline and top-be-03-outline). A full load takes 2,006 shift cycles,
 20.1 us at 10 ns. The scan shift simulation passed all 21 chains on the routed
 layout of the previous outline (top-be-02-first-route).
 
@@ -465,7 +467,7 @@ are estimates.
      - 20 mW
      - 5.6 mW
      - 43.8 mW
-     - bank-05
+     - bank-05-outline
    * - Top level
      - 21 mW
      - 21.0 mW
@@ -533,15 +535,17 @@ drops add.
    * - Each bank
      - 1% (7 mV)
      - The bank's M5 supply pins
-     - VDD 0.61% (4.25 mV), VSS 0.57% (4.0 mV), bank-05
+     - VDD 0.61% (4.25 mV), VSS 0.57% (4.0 mV), bank-05-outline
    * - Top level
      - 2% (14 mV)
      - The bump feed points to the bank pins and the top's cells
-     -
+     - VDD 7.94% (55.6 mV), VSS 9.56% (66.9 mV), top-be-03-outline
 
 The top's analysis draws each bank's sign-off power at the bank's supply pins,
 so the current of the whole strip passes through the top's mesh in it. The
-top's drop at the current outline has no figure yet.
+top's drop misses its share by about four times, worst in the south band over
+``u_bank1``: the bands have no M8 rows, and their cells draw through the M5
+straps.
 
 Hand-off views
 --------------
@@ -701,12 +705,10 @@ The views are written next to each level's stage files. ``TOP_VIEW_DIR`` and
 Limits
 ------
 
-The bank passed a whole sign-off run at its previous outline of 112.968 x
-98.550 um (bank-04-eco-rounds). At the current outline its layout, timing and
-deck checks pass (bank-05). The top level is not signed off. It has been
-routed only at the previous outline of 638.928 x 128.250 um
-(top-be-02-first-route), and its figures below come from that layout unless
-another run is named. All figures rest on the abstract SRAM views.
+The bank is signed off at its current outline (bank-05-outline): its whole
+sign-off run and its release run pass. The top level is not signed off. It is
+routed at the current outline, and its whole sign-off run stays open on the
+limits below (top-be-03-outline). All figures rest on the abstract SRAM views.
 
 .. list-table::
    :header-rows: 1
@@ -716,54 +718,51 @@ another run is named. All figures rest on the abstract SRAM views.
      - Figure
      - Run
    * - Setup at SS
-     - -225 ps on 498 endpoints (TNS -24.6 ns) on the bank views, and
-       -329 ps flat with the routed banks (TNS -106 ns), on long spine to
-       ``u_bank0`` nets over ``u_bank1``. At the current outline +0.8 ps
-       on the placement's estimate and -241 ps on global-route wires, at
-       ``u_bank0/req_wave[9]``
-     - top-be-02-first-route, top-be-03
+     - -101.6 ps on 100 endpoints (TNS -3.5 ns) on the bank views, and
+       -245.6 ps flat with the routed banks (TNS -33.3 ns), on long nets from
+       the spine to ``u_bank0`` and ``u_bank3`` over their neighbours
+     - top-be-03-outline
    * - Hold at FF
-     - -53 ps on 568 endpoints at the inputs of
-       ``u_line_server.g_sram[2]``
-     - top-be-02-first-route
+     - -41.2 ps on 1,443 endpoints (TNS -13.2 ns), at the scan inputs of
+       ``u_fill_spine`` and the line server's entry registers
+     - top-be-03-outline
    * - Shift mode
-     - Removal -48 ps from ``ahb_hresetn`` into the fabric reset
-       synchronizer. Flat hold -48 ps at SS and -34 ps at FF
-     - top-be-02-first-route
+     - Removal -14.2 ps from ``ahb_hresetn`` into the fabric reset
+       synchronizer. Flat hold -21.1 ps at SS and -41.2 ps at FF
+     - top-be-03-outline
    * - Clock skew
-     - 125 ps at SS and 109 ps at FF over all flip-flops and SRAM pins of
-       both levels, against 100 ps
-     - top-be-02-first-route
+     - 147.5 ps at SS and 129.2 ps at FF over all flip-flops and SRAM pins
+       of both levels, against 100 ps; latest arrival 618.8 ps at SS
+       against 595 ps
+     - top-be-03-outline
    * - Port-register skew
-     - 50.7 ps against 47.05 ps at ``u_l2_port.port_valid_reg``
-     - top-be-02-first-route
+     - Met at SS, TT and FF
+     - top-be-03-outline
    * - Clock slew
-     - 134.6 ps against 60 ps at TT on 24 pins of the request crossbar's
-       arbiters
-     - top-be-02-first-route
+     - 110.3 ps against 60 ps at TT on 124 clock pins, worst in the east end
+     - top-be-03-outline
    * - Signal slew
-     - Over 320 ps on 681 pins at SS, worst 732 ps into the fabric reset
-       synchronizer. 43 inputs met logic without a port buffer, and the
-       placement of the current outline buffers all inputs
-     - top-be-02-first-route
+     - Over 320 ps on 1,087 pins at SS, worst 4.09 ns at
+       ``u_reset.east_stage4_reg/SETN``. Every input has a port buffer; the
+       four scan outputs leave without one
+     - top-be-03-outline
    * - Routing
-     - 568 router markers after six detailed-route iterations, in the spine
-       at x = 312 to 315 um. From them, 23 DRC markers in seven spacing rules
-       on 167 of 832 windows, and 65 shorts
-     - top-be-02-first-route
+     - 5,046 router markers after seven detailed-route iterations, at the pin
+       edge of the overlay SRAMs (x = 283 to 298 um). From them, 492 DRC
+       markers in 13 rules and 217 shorts
+     - top-be-03-outline
    * - Congestion
-     - 74 congested cells after repair at global route. 28 global-route
-       overflows after placement at the current outline
-     - top-be-02-first-route, top-be-03
+     - 28 global-route overflows after placement and 42 congested cells
+       after repair at global route
+     - top-be-03-outline
    * - ECO stage
-     - Its detailed route stood at 1.59 million markers in its first
-       iteration and was stopped, so the top's GDS is streamed from the
-       routed database
-     - top-be-02-first-route
+     - Not run at the current outline, whose GDS is streamed from the routed
+       database. On the first outline its detailed route stood at 1.59
+       million markers in its first iteration and was stopped
+     - top-be-02-first-route, top-be-03-outline
    * - Top IR drop
-     - VSS 8.56% (60 mV) against 2%, fed at y = 50 and 100 um only. VDD was
-       not computed, because its feed points lay beyond the straps
-     - top-be-02-first-route
+     - VDD 7.94% and VSS 9.56% against 2%
+     - top-be-03-outline
    * - Hit latency
      - 8 cycles, equal to the cores' bound, with no spare stage
      - ``+test=workload``
