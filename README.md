@@ -22,6 +22,13 @@ edge of the overlay SRAMs in the spine, with their shorts and DRC markers.
 Every open item stands in `signoff/pending` with its figure, and the
 testbench's known gaps are listed below.
 
+Release 1.0 is this state of `main`, cut from those two layouts: the bank's
+release run of the sign-off command passes and the top's fails on the items
+above (`runs/release-1.0.rst`). `make handoff` builds the views of both
+levels from them, and `doc/integration.rst` states what chip integration must
+provide and every known limit. A `make signoff` from a fresh clone was not
+run for the release.
+
 ## RTL freeze
 
 The RTL is frozen at commit 4c76c8f: 16,301 cells in each bank
