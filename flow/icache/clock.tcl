@@ -468,6 +468,71 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf BUFx12_ASAP7_75t_
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25
 
+# the tree builder's upper levels join clusters across a bank: below the tap beside u_bank1 one net reached
+# sinks in both bands over 190 um, and its sinks read up to 131.7 ps of slew at TT on the extracted wires against
+# 60 ps, with 14 more pins over on three other nets of 65 to 77 um and on gated leaves of 54 um
+# (top-be-06-wide-spine). The sinks of each net below a tree buffer that spread over more than 50 um
+# (half-perimeter) are split by halves along their wider spread until each part spans 40 um at most. The buffer
+# moves to the centre of its largest part, and each other part gets a copy of it at its own centre, fed from the
+# same net, so that no sink gets a stage more. A buffer of its own for each part, below the first, put the
+# latest sink 80 ps later on the global-route wires (698.9 against 618.2 ps unsplit); the copies put it at
+# 634.9 ps there, and the flops at 501.4 to 561.5 ps on this stage's estimate (512.1 to 565.4 unsplit).
+proc sink_span {sinks} {
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc split_by_span {sinks limit} {
+  if {[llength $sinks] < 2 || [sink_span $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set half [expr {[llength $keyed] / 2}]
+  set low [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set high [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+  return [concat [split_by_span $low $limit] [split_by_span $high $limit]]
+}
+proc part_centre {part} {
+  set xs [lmap iterm $part {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $part {lindex [$iterm getAvgXY] 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+set split_nets 0
+set clones 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] < 2 || [sink_span $sinks] <= [ord::microns_to_dbu [env_or CLOCK_SPLIT_SPAN 50]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set feed [[$buffer findITerm A] getNet]
+  set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+    [split_by_span $sinks [ord::microns_to_dbu 40]]]
+  $buffer setLocation {*}[part_centre [lindex $parts 0]]
+  foreach part [lrange $parts 1 end] {
+    foreach iterm $part {
+      $iterm disconnect
+    }
+    set part_net [add_buffer clk_clone_$clones [[$buffer getMaster] getName] $feed {*}[part_centre $part]]
+    foreach iterm $part {
+      $iterm connect $part_net
+    }
+    incr clones
+  }
+  incr split_nets
+}
+puts "$split_nets clock nets over 50 um split by $clones copies of their buffers"
+
 # memories on the register tree
 # each memory gets a buffer of its own beside its clock pin, fed from the net that feeds the
 # nearest leaf buffer of the ungated spine tree, so that it sees about the arrival of the flops there

@@ -201,28 +201,33 @@ report_worst_slack -max
 report_tns -max
 
 # the routed wires' detours left 681 pins over the slew limit on the first outline's extracted wires, so a
-# pass on the placement's estimate, which reroutes nothing, keeps a margin
+# pass on the placement's estimate, which reroutes nothing, keeps a margin. The long wires that the legalizer
+# stretched get their repeaters here too: on the routed layers, that repair took every long wire's new
+# repeater through a reroute and had not finished after ten minutes.
 estimate_parasitics -placement
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -max_wire_length $max_wire_length
 
-# hold is repaired on the placement's wire estimate, because on global-route parasitics every inserted
-# buffer reroutes its nets, and 2,300 endpoints had not finished after 45 minutes
-read_constraints 1
-report_worst_slack -min
-estimate_parasitics -placement
+# hold in three passes: with the scan controls free; in functional mode, since the port budgets follow the
+# mean clock arrival, which the case analysis moves; and on the release of each reset, as shift mode times it
+# (see clock.tcl)
 set hold_margin [env_or HOLD_MARGIN 6]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+proc repair_hold {parasitics} {
+  read_constraints 1
+  estimate_parasitics $parasitics
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
+  read_constraints 0
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
+  unset_path_exceptions -hold -from [get_ports {rst_n ahb_hresetn}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports ahb_hresetn]
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
+  read_constraints 0
+}
 
-# the port budgets follow the mean clock arrival, which the case analysis moves, so functional mode gets a pass
-read_constraints 0
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-
-# the release of each reset, as shift mode times it (see clock.tcl)
-unset_path_exceptions -hold -from [get_ports {rst_n ahb_hresetn}]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports ahb_hresetn]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-read_constraints 0
+# hold is repaired first on the placement's wire estimate, because on global-route parasitics every inserted
+# buffer reroutes its nets, and 2,300 endpoints had not finished after 45 minutes
+repair_hold -placement
 
 # every net is routed again after legalization. The incremental route stops on the congestion that the
 # placement leaves (GRT-0232), since it takes no -allow_congestion, and started ahead of repair on the
@@ -235,6 +240,69 @@ check_placement -verbose
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_route.incremental.rpt
 set overflow [congested_cells $build_dir/5_route.incremental.rpt]
 puts "global route after repair: $overflow congested cells"
+
+# what the placement's estimate missed is repaired with the routed layers' figures. That estimate puts the
+# clock wires shorter than the routed ones: after its repair, hold read -30.8 ps (TNS -2.3 ns) on the
+# global-route wires, at the patch registers' scan inputs and the patch memory's inputs, whose capture clocks
+# came later, and the routed strip missed by 31.5 ps on 408 endpoints at sign-off (top-be-06-wide-spine). A
+# repair on the global-route parasitics reroutes every buffer's nets, and 787 endpoints had not finished a
+# first pass after 20 minutes. So each endpoint under the margin on the routed layers, in either mode, gets the
+# difference between its two slacks as hold uncertainty on its capture clock pin, and the repair runs again
+# on the placement's estimate; the uncertainties then come off.
+proc hold_shortfall {} {
+  set ends [dict create]
+  estimate_parasitics -global_routing
+  foreach free {1 0} {
+    read_constraints $free
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::hold_margin] {
+      set clock_pin [get_property $path endpoint_clock_pin]
+      if {$clock_pin eq "" || $clock_pin eq "NULL"} {
+        continue
+      }
+      dict set ends [get_full_name [get_property $path endpoint]] [list $free [get_full_name $clock_pin] [get_property $path slack]]
+    }
+  }
+  estimate_parasitics -placement
+  set extra [dict create]
+  foreach mode {1 0} {
+    read_constraints $mode
+    dict for {name end} $ends {
+      lassign $end free clock_pin routed
+      if {$free != $mode} {
+        continue
+      }
+      set estimated [get_property [find_timing_paths -path_delay min -to [get_pins $name]] slack]
+      set gap [expr {$estimated - $routed}]
+      set clock_name $clock_pin
+      if {$gap > 0 && (![dict exists $extra $clock_name] || [dict get $extra $clock_name] < $gap)} {
+        dict set extra $clock_name $gap
+      }
+    }
+  }
+  read_constraints 0
+  return [list [dict size $ends] $extra]
+}
+lassign [hold_shortfall] short_ends extra
+set gaps [concat [dict values $extra] 0]
+puts [format "hold on the routed layers: %d endpoints under the margin, %d capture clock pins up to %.1f ps later than estimated" \
+  $short_ends [dict size $extra] [tcl::mathfunc::max {*}$gaps]]
+# on top of the constraints' own 10 ps
+dict for {clock_name gap} $extra {
+  set_clock_uncertainty -hold [expr {10 + $gap}] [get_pins $clock_name]
+}
+repair_hold -placement
+dict for {clock_name gap} $extra {
+  unset_clock_uncertainty -hold [get_pins $clock_name]
+}
+join_regions
+clear_blocked
+pad_comparators
+detailed_placement -max_displacement {500 200}
+check_placement -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_route.incremental.rpt
+set overflow [congested_cells $build_dir/5_route.incremental.rpt]
+puts "global route after hold repair on the routed layers' figures: $overflow congested cells"
 
 # hold with the scan controls free, then the functional figures
 estimate_parasitics -global_routing

@@ -225,7 +225,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 pad_comparators
 estimate_parasitics -placement
 foreach pass {1 2} {
-  repair_design
+  repair_design -max_wire_length $max_wire_length
   clear_blocked
   detailed_placement
   estimate_parasitics -placement

@@ -39,6 +39,13 @@ set ring_spacing 0.1
 set route_adjustment 0.25
 set long_route_adjustment 0.0
 
+# longest wire that repair leaves without a repeater. No limit binds a net that ends on a bank pin, since the
+# bank's timing view sets none on its inputs, and the driver's own pin meets its slew limit however far the
+# wire runs: on the routed strip of top-be-06-wide-spine 1,555 of the 3,060 bank pins read over 150 ps and
+# 508 over 320 ps at SS, and the worst setup path ended on a 237 um net from the spine to u_bank0 behind one
+# BUFx3 (240 ps of wire, 0.72 ns of slew at the pin). 80 um puts a repeater at least once across each bank.
+set max_wire_length [env_or MAX_WIRE_LENGTH 80]
+
 # synchronizer stages: each first stage and the flop that its output reaches through at most one inverter,
 # with the nets between them
 proc synchronizer_pairs {} {
