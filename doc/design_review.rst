@@ -119,13 +119,13 @@ Review of the plan
        a 7 um band along each long edge. The specification keeps a track
        budget for each crossing under 75%.
      - The top's global route without overflow and its congestion map, in
-       ``make signoff``. On the routed strip of runs/top-be-06-wide-spine.rst
-       the top's wires use 56.3% of the tracks over ``u_bank1`` and 52.7%
+       ``make signoff``. On the routed strip of runs/top-be-07-long-wires.rst
+       the top's wires use 59.4% of the tracks over ``u_bank1`` and 52.9%
        over ``u_bank2`` (``make crossing_tracks``), and global routing
-       leaves 8 overflows after placement and 20 congested cells after
-       repair, 14 of them one track short in the north band over the inner
-       banks. The row stays open on those cells and on the 481 router
-       markers at the classify comparators and in the east end
+       leaves 33 overflows after placement and 48 congested cells after
+       repair, 41 of them in the north band over the inner banks. The row
+       stays open on those cells and on the 93 router markers, 78 of them at
+       the classify registers
    * - 11
      - Port registers on both sides of each partition crossing push the
        return to E9 and the client's sample to E10.
@@ -152,9 +152,10 @@ Review of the plan
        clock table reports both.
      - The clock table at SS and FF for all four instances, in
        ``make signoff`` (doc/reports/clock_table.rst). On the routed strip
-       of runs/top-be-06-wide-spine.rst the bank pins arrive at 325.1 to
-       336.1 ps at SS and 233.4 to 243.6 ps at FF, within 25 ps of the
-       declared 320 and 245 ps in all four instances
+       of runs/top-be-07-long-wires.rst the bank pins arrive at 339.1 to
+       350.5 ps at SS and 247.0 to 258.0 ps at FF against the declared 320
+       and 245 ps, so ``u_bank1`` misses the 25 ps match by 5.5 ps at SS
+       (within it in all four instances on top-be-06-wide-spine)
 
 Second review
 -------------
@@ -234,11 +235,11 @@ Second review
        block, so the top's configuration names no figure for the bank.
      - The top's static IR drop with the bank loads, in ``make signoff``.
        With the bump feed points on the M9 straps, both rails are computed
-       on the routed strip with every bank's load: VDD 3.29% and VSS 2.77%
-       against the top's 2% (runs/top-be-06-wide-spine.rst, 7.94% and 9.56%
-       on the first grid of top-be-03-outline), so this row is open. Both
-       peaks lie at the top's cells in the north band at the north-east
-       corner of ``u_bank1``, beside the overlay SRAM stack
+       on the routed strip with every bank's load: VDD 2.17% and VSS 2.17%
+       against the top's 2% (runs/top-be-07-long-wires.rst, 3.29% and
+       2.77% on top-be-06-wide-spine, 7.94% and 9.56% on the first grid of
+       top-be-03-outline), so this row is open. The VDD peak lies at
+       ``u_bank1``'s load and the VSS peak at the overlay SRAM ``g_sram[0]``
 
 Faults found by the protocol models
 -----------------------------------
@@ -377,6 +378,8 @@ a review by anyone outside the design work.
        top's clock stage, which tunes the bank latency to the declaration.
        The declaration is now 320 ps at SS and 245 ps at FF, the tree's own
        latency on wires estimated as M7. On the routed strip of
-       runs/top-be-06-wide-spine.rst the bank pins meet it within 25 ps in
-       all four instances at both corners, but the top's leaves reach
-       614.6 ps at SS, 19.6 ps over the limit, so this row is open
+       runs/top-be-06-wide-spine.rst the bank pins met it within 25 ps in
+       all four instances at both corners; on that of
+       runs/top-be-07-long-wires.rst ``u_bank1`` misses by 5.5 ps at SS and
+       the top's leaves reach 656.5 ps at SS, 61.5 ps over the limit, so
+       this row is open

@@ -175,8 +175,11 @@ top-be-04-spine-bands reached them at 252.5 to 274.5 ps at SS and 184.3 to
 203.4 ps at FF, because its trunk ran on M6 and M7 over the banks and the
 tree had been tuned on an estimate fitted to the older grid. The flow now
 estimates the trunk as M7, and the routed tree of top-be-06-wide-spine
-reaches the bank pins at 325.1 to 336.1 ps at SS and 233.4 to 243.6 ps at FF,
-within 25 ps of the declaration in all four instances.
+reached the bank pins at 325.1 to 336.1 ps at SS and 233.4 to 243.6 ps at FF,
+within 25 ps of the declaration in all four instances. That of
+top-be-07-long-wires, whose global route was more congested, reaches them at
+339.1 to 350.5 ps at SS and 247.0 to 258.0 ps at FF, so ``u_bank1`` misses
+by 5.5 ps at SS.
 
 Arrival at the ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -198,36 +201,36 @@ period, not from the strip's.
      - Limit
    * - Mean arrival at the strip's flip-flops, which the cores and the L2
        must match
-     - 528.2 ps
-     - 351.5 ps
+     - 536.3 ps
+     - 359.5 ps
      - within 25 ps
    * - Arrival over the top's flip-flops and SRAMs
-     - 509.3 to 614.6 ps
-     - 301.1 to 402.7 ps
+     - 510.2 to 656.5 ps
+     - 301.1 to 432.5 ps
      - at most 595 ps
    * - Arrival over the banks' flip-flops and SRAMs
-     - 536.9 to 600.9 ps
-     - 363.3 to 405.2 ps
+     - 550.9 to 615.3 ps
+     - 376.5 to 419.7 ps
      - at most 595 ps
    * - Skew over every flip-flop and SRAM pin of both levels
-     - 105.3 ps
-     - 104.1 ps
+     - 146.2 ps
+     - 131.4 ps
      - at most 100 ps
    * - Arrival at the four banks' clock pins
-     - 325.1 to 336.1 ps
-     - 233.4 to 243.6 ps
+     - 339.1 to 350.5 ps
+     - 247.0 to 258.0 ps
      - within 25 ps of the declaration
    * - Declared bank latency
      - 320 ps
      - 245 ps
      -
 
-The arrivals are those of the routed strip of top-be-06-wide-spine, on its
+The arrivals are those of the routed strip of top-be-07-long-wires, on its
 sign-off extraction (``make reports``, doc/reports/clock_table.rst and
-doc/reports/port_budgets.rst). The banks' pins meet the declaration at both
-corners, but the top's latest leaves and the banks' latest flip-flops pass
-595 ps at SS and the skew over both levels is 105.3 ps, so these figures will
-move when the tree is rebuilt. The SRAM timing under them is the abstract
+doc/reports/port_budgets.rst). ``u_bank1``'s pin misses the declaration by
+5.5 ps at SS, the top's latest leaves and the banks' latest flip-flops pass
+595 ps at SS, and the skew over both levels is 146.2 ps, so these figures
+will move when the tree is rebuilt. The SRAM timing under them is the abstract
 views', and the figures are estimates.
 
 The bank's port budgets, checked in each of its four placed contexts on the
@@ -562,7 +565,7 @@ drops add.
    * - Top level
      - 2% (14 mV)
      - The bump feed points to the bank pins and the top's cells
-     - VDD 3.29% (23.0 mV), VSS 2.77% (19.4 mV), top-be-06-wide-spine
+     - VDD 2.17% (15.2 mV), VSS 2.17% (15.2 mV), top-be-07-long-wires
 
 The top's analysis draws each bank's sign-off power at the bank's supply pins,
 so the current of the whole strip passes through the top's mesh in it. On the
@@ -573,8 +576,9 @@ ring. The grid now has wide M8 rows under every bump and a pair in each band
 1.9% and 2.0% per rail. Sign-off read 3.68% and 2.63% on the routed strip
 of top-be-04-spine-bands and 3.29% and 2.77% on that of top-be-06-wide-spine,
 both worst at the top's cells in the north band at the north-east corner of
-``u_bank1`` (224.4, 101.3 um), beside the overlay SRAM stack. The top's share
-is still missed.
+``u_bank1`` (224.4, 101.3 um), beside the overlay SRAM stack. On
+top-be-07-long-wires it read 2.17% on each rail, VDD at ``u_bank1``'s load
+and VSS at the overlay SRAM ``g_sram[0]``. The top's share is still missed.
 
 Hand-off views
 --------------
@@ -737,7 +741,7 @@ Limits
 The bank is signed off at its current outline (bank-05-outline): its whole
 sign-off run passes. The top level is not signed off. It is routed at an
 outline of 69,991 um\ :sup:`2`, over the 67,240 um\ :sup:`2` goal, and its
-whole sign-off run stays open on the limits below (top-be-06-wide-spine).
+whole sign-off run stays open on the limits below (top-be-07-long-wires).
 All figures rest on the abstract SRAM views.
 
 .. list-table::
@@ -749,45 +753,41 @@ All figures rest on the abstract SRAM views.
      - Run
    * - Die area
      - 69,991 um\ :sup:`2` against the goal of 67,240 um\ :sup:`2`
-     - top-be-06-wide-spine
+     - top-be-07-long-wires
    * - Setup at SS
-     - -105.7 ps on 71 endpoints (TNS -2.1 ns) on the bank views, from the
-       classify registers to the request pins of ``u_bank0``; -229.4 ps flat
-       with the routed banks (TNS -28.7 ns), inside ``u_bank0``'s request
-       queue
-     - top-be-06-wide-spine
-   * - Hold at FF
-     - -31.5 ps on 408 endpoints (TNS -2.2 ns), the same flat, at the patch
-       registers' scan inputs and the patch SRAM's inputs
-     - top-be-06-wide-spine
+     - -143.9 ps on 130 endpoints (TNS -4.8 ns) on the bank views, from the
+       classify registers to the request pins of ``u_bank0``; -159.9 ps flat
+       with the routed banks (TNS -27.8 ns), at ``u_bank0``'s head registers
+     - top-be-07-long-wires
+   * - Hold
+     - -18.6 ps at FF on 220 endpoints (TNS -1.7 ns), the same flat, at the
+       patch SRAM's inputs; -9.1 ps at SS on 3 endpoints
+     - top-be-07-long-wires
    * - Shift mode
-     - Flat hold -20.4 ps at SS and -31.5 ps at FF
-     - top-be-06-wide-spine
+     - Flat hold -9.1 ps at SS and -18.6 ps at FF
+     - top-be-07-long-wires
    * - Clock insertion and skew
-     - Latest arrival 614.6 ps at SS against 595 ps; skew 105.3 ps at SS and
-       104.1 ps at FF over all flip-flops and SRAM pins of both levels,
-       against 100 ps. The bank pins meet the declared latency
-     - top-be-06-wide-spine
-   * - Port-register skew
-     - 47.7 ps against 47.05 ps at FF on 2 of 2,087 port registers
-     - top-be-06-wide-spine
+     - Latest arrival 656.5 ps at SS against 595 ps; skew 146.2 ps at SS and
+       131.4 ps at FF over all flip-flops and SRAM pins of both levels,
+       against 100 ps. ``u_bank1``'s pin misses the declared latency by
+       5.5 ps at SS
+     - top-be-07-long-wires
    * - Clock slew
-     - 131.7 ps against 60 ps at TT on 24 clock pins, worst at
-       ``u_fill_spine.out_valid[0]_reg``
-     - top-be-06-wide-spine
+     - 115.2 ps against 60 ps at TT on 4 clock pins, worst at
+       ``u_regs.g_patch[0].client[1]_reg``. Port-register skew is met
+     - top-be-07-long-wires
    * - Signal slew
-     - Over 320 ps on 314 pins at SS, worst 0.54 ns. The port buffers
-       ``input576`` and ``input564`` drive 100.3 and 95.5 fF against 92.16 fF
-     - top-be-06-wide-spine
+     - Over 320 ps on 354 pins at SS, worst 0.50 ns
+     - top-be-07-long-wires
    * - Routing
-     - 481 router markers after nine detailed-route iterations, at the client
-       classify comparators beside the spine's centre and in the east end.
-       From them, 29 DRC markers in 4 rules and 69 shorts
-     - top-be-06-wide-spine
+     - 93 router markers after sixteen detailed-route iterations, 78 of them
+       at the client classify registers beside the spine's centre. From
+       them, 9 DRC markers in 4 rules and 11 shorts
+     - top-be-07-long-wires
    * - Congestion
-     - 8 global-route overflows after placement and 20 congested cells
-       after repair at global route
-     - top-be-06-wide-spine
+     - 33 global-route overflows after placement and 48 congested cells
+       after repair at global route, most in the north band over ``u_bank1``
+     - top-be-07-long-wires
    * - ECO stage
      - Not completed on the routed layout, whose GDS is streamed from the
        routed database. The stage routes only the changed nets, but on the
@@ -795,8 +795,8 @@ All figures rest on the abstract SRAM views.
        stopped
      - top-be-06-wide-spine
    * - Top IR drop
-     - VDD 3.29% and VSS 2.77% against 2%
-     - top-be-06-wide-spine
+     - VDD 2.17% and VSS 2.17% against 2%
+     - top-be-07-long-wires
    * - Hit latency
      - 8 cycles, equal to the cores' bound, with no spare stage
      - ``+test=workload``

@@ -218,3 +218,12 @@ the figure.
      - 8 after placement, 20 congested cells, 481 router markers
      - 29
      - 69,991 die, hold buffers 5.75%
+   * - ``top-be-07-long-wires``
+     - top
+     - GDS at 605.664 x 115.560 um, whole sign-off run (open), own checks
+     - -143.9 extracted (-159.9 flat, +13.0 placed, -59.9 global route)
+     - -4.8
+     - -18.6 (FF)
+     - 33 after placement, 48 congested cells, 93 router markers
+     - 9
+     - 69,991 die, hold buffers 6.12%

@@ -19,18 +19,19 @@ The top level did not route at the RTL-freeze outline of 67,240 um2 in three
 floorplans (`runs/top-be-03-outline.rst`, `runs/top-be-04-spine-bands.rst`,
 `runs/top-be-05-centre-spread.rst`). The die is now 605.664 x 115.560 um
 (69,991 um2, 4.1% over that goal), with the added width in the spine, and is
-routed to GDS with the four banks merged in (`runs/top-be-06-wide-spine.rst`,
-the picture above). Its whole sign-off run stays open on 481 router markers
-with 29 DRC markers and 69 shorts (1,573, 179 and 130 on the best layout at
-the goal's outline), at the classify comparators beside the spine's centre
-and in the east end; setup -105.7 ps and hold -31.5 ps; clock slew on 24
-pins, signal slew on 314 pins; IR drop 3.29% and 2.77% against the top's 2%;
-and the die-area goal. The bank pins now meet the declared clock latency at
-both corners, but the top's own leaves arrive up to 614.6 ps, so the
-insertion limit and the flat skew are missed by 20 and 5 ps. The top's ECO
-stage routes only the changed nets and holds the rest; it ran clean on the
-bank, but on the top its first iteration left 49,469 markers at 41 GB and it
-was stopped, so no ECO has repaired the routed top yet. Every open item
+routed to GDS with the four banks merged in (`runs/top-be-07-long-wires.rst`,
+the picture above). Its whole sign-off run stays open on 93 router markers
+with 9 DRC markers and 11 shorts (481, 29 and 69 on top-be-06-wide-spine),
+all but twelve of them at the classify registers beside the spine's centre;
+setup -143.9 ps at the request pins of `u_bank0` and hold -18.6 ps; clock
+slew on 4 pins, signal slew on 354 pins; IR drop 2.17% on each rail against
+the top's 2%; the die-area goal; and the clock, whose latest leaf arrives
+at 656.5 ps against 595 ps, with a flat skew of 146.2 ps, and whose pin of
+`u_bank1` misses the declared latency by 5.5 ps at SS. The top's ECO stage
+routes only the changed nets and holds the rest; it ran clean on the bank,
+but on the routed top of top-be-06-wide-spine its first iteration left
+49,469 markers at 41 GB and it was stopped, so no ECO has repaired the
+routed top yet. Every open item
 stands in `signoff/pending` with its figure, and the testbench's known gaps
 are listed below.
 
@@ -61,31 +62,31 @@ bank's timing views as well.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, top sign-off of top-be-06-wide-spine |
+| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, top sign-off of top-be-07-long-wires |
 | hit latency, port to port | at most 8 cycles | 8 cycles | bench `+test=workload` |
 | line-SRAM server rate, one client | one fetch per cycle | 1.00 return per cycle | bench `+test=server` |
 | bank cells | about 22,000, at most 44,000 | 16,301 synthesized (`RQ_DEPTH` 6) | `make synth`, commit af4d383 |
 | top cells | about 18,000, at most 36,000 | 34,473 synthesized | `make synth`, commit 4c76c8f |
-| die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-06-wide-spine |
-| SLVT share | at most 25% of cells | 6.8% at the top, 6.7% of the strip's 128,334 cells | `make vt_mix` on top-be-06-wide-spine |
+| die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-07-long-wires |
+| SLVT share | at most 25% of cells | 6.1% at the top, 6.5% of the strip's 133,773 cells | `make vt_mix` on top-be-07-long-wires |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches at the top | `signoff run --only coverage`, commit fc19f1d |
 | mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 85%, top 96.7% and 95% | `signoff run --only mutants`, bank at commit fc19f1d, top at commit ec05c8d |
 | bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
-| top setup slack, placed | no worse than -47 ps | +12.7 ps placed, -63.1 ps on global-route wires after repair | `runs/top-be-06-wide-spine.rst` |
-| top global-route overflow | none | 8 after placement, 20 congested cells after repair at global route, 481 router markers after nine detailed-route iterations (miss) | `runs/top-be-06-wide-spine.rst` |
+| top setup slack, placed | no worse than -47 ps | +13.0 ps placed, -59.9 ps on global-route wires after repair | `runs/top-be-07-long-wires.rst` |
+| top global-route overflow | none | 33 after placement, 48 congested cells after repair at global route, 93 router markers after sixteen detailed-route iterations (miss) | `runs/top-be-07-long-wires.rst` |
 | bank routed slack, extracted | setup and hold met at SS and FF | setup +41.6 ps (SS), hold +5.4 ps | `runs/bank-05-outline.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | within the clock budget of the specification | 180 to 235 ps at SS from the bank's pin (55 ps), its SS view | `runs/bank-05-outline.rst` |
-| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 325.1 to 336.1 ps SS, 233.4 to 243.6 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-06-wide-spine |
-| insertion delay, every flop and SRAM pin | at most 595 ps | 614.6 ps at SS (miss), 405.2 ps at FF; skew 105.3 ps SS, 104.1 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-06-wide-spine |
-| hold buffers | under 10% of cell area | bank 5.95%, top 5.75% | `make clock_table_SS` on top-be-06-wide-spine |
+| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 339.1 to 350.5 ps SS (`u_bank1` misses by 5.5 ps), 247.0 to 258.0 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-07-long-wires |
+| insertion delay, every flop and SRAM pin | at most 595 ps | 656.5 ps at SS (miss), 432.5 ps at FF; skew 146.2 ps SS, 131.4 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-07-long-wires |
+| hold buffers | under 10% of cell area | bank 5.95%, top 6.12% | `make clock_table_SS` on top-be-07-long-wires |
 | bank IR drop | at most 1% (bank share) | 0.61% VDD, 0.57% VSS | `runs/bank-05-outline.rst` |
 | bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-05-outline.rst` |
-| track use over the banks | under 75% | 56.3% over `u_bank1`, 52.7% over `u_bank2`, routed | `make crossing_tracks` on top-be-06-wide-spine |
-| flat utilization | reported | 54.4% of the core | `make flat_utilization` on top-be-06-wide-spine |
-| top routed slack, extracted | setup and hold met at SS and FF | setup -105.7 ps (SS), hold -31.5 ps (FF) on the bank views (miss); flat, func mode, setup -229.4 ps (SS), hold -31.5 ps (FF); shift mode, hold -20.4 ps (SS), -31.5 ps (FF) (miss) | `runs/top-be-06-wide-spine.rst` (`signoff run`), `make flat_timing` on top-be-06-wide-spine |
+| track use over the banks | under 75% | 59.4% over `u_bank1`, 52.9% over `u_bank2`, routed | `make crossing_tracks` on top-be-07-long-wires |
+| flat utilization | reported | 55.6% of the core | `make flat_utilization` on top-be-07-long-wires |
+| top routed slack, extracted | setup and hold met at SS and FF | setup -143.9 ps (SS), hold -18.6 ps (FF) on the bank views (miss); flat, func mode, setup -159.9 ps (SS), hold -18.6 ps (FF); shift mode, hold -9.1 ps (SS), -18.6 ps (FF) (miss) | `runs/top-be-07-long-wires.rst` (`signoff run`), `make flat_timing` on top-be-07-long-wires |
 | bank port budgets in the placed contexts | met at SS and FF | late misses down to -356.4 ps at SS and -115.6 ps at FF in func mode, -782.2 ps at SS and -522.3 ps at FF in shift mode, early -10.1 ps in shift mode (miss) | `make reports` (`doc/reports/port_budgets.rst`) on top-be-06-wide-spine |
-| top IR drop | at most 2% (top share) | VDD 3.29%, VSS 2.77% (miss) | `runs/top-be-06-wide-spine.rst` (`signoff run --only ir`) |
-| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-06-wide-spine |
+| top IR drop | at most 2% (top share) | VDD 2.17%, VSS 2.17% (miss) | `runs/top-be-07-long-wires.rst` (`signoff run`) |
+| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-07-long-spine |
 
 ## Known gaps of the testbench
 
