@@ -220,9 +220,9 @@ Second review
        integration notes state the requirement. Port-register skew in the
        sign-off timing at SS and FF, and the bank's budgets in its four
        placed contexts (``make port_budgets``, doc/reports/port_budgets.rst),
-       on the routed strip of runs/top-be-06-wide-spine.rst, where
-       port-register skew misses by 0.7 ps at FF on two registers and the
-       bank's late budgets miss by up to 356.4 ps at SS
+       on the routed strip of runs/top-be-07-long-wires.rst, where
+       port-register skew is met at every corner and the bank's late
+       budgets miss by up to 393.8 ps at SS in functional mode
    * - S5
      - The top's IR-drop check sees only the top's own cells and its three
        SRAMs (21 mW). Each bank draws its 20 mW of SRAMs and its logic

@@ -234,10 +234,10 @@ will move when the tree is rebuilt. The SRAM timing under them is the abstract
 views', and the figures are estimates.
 
 The bank's port budgets, checked in each of its four placed contexts on the
-same layout, miss in every session: the worst late margin is -356.4 ps at SS
-and -115.6 ps at FF in functional mode, at ``u_bank0``'s request pins, and
--782.2 ps at SS in shift mode (``rst_n`` and the scan ports), and the worst
-early margin is -10.1 ps (shift mode at FF). The report gives each bank and
+same layout, miss in every session: the worst late margin is -393.8 ps at SS
+and -34.6 ps at FF in functional mode, at ``u_bank0``'s request pins, and
+-987.4 ps at SS in shift mode (``rst_n`` and the scan ports), and the worst
+early margin is -9.3 ps (both modes at FF). The report gives each bank and
 port group.
 
 The AHB budgets count in the same way from the mean arrival of ``ahb_hclk`` at
@@ -444,7 +444,7 @@ passes on, because ASAP7's ``SDFH`` cells have only an inverted output.
 The chains hold 25,550 flip-flops. The lengths are those of the stitch at the
 current outline (bank-05-outline and top-be-06-wide-spine). A full load takes
 2,006 shift cycles, 20.1 us at 10 ns. The scan shift simulation passed all 21
-chains on the routed layout of top-be-06-wide-spine.
+chains on the routed layouts of top-be-06-wide-spine and top-be-07-long-wires.
 
 Power
 -----

@@ -202,6 +202,11 @@ flat skew SS / FF (limit 100 ps)           105.3 / 104.1 ps       146.2 / 131.4 
 hold buffers, top / bank                   5.75% / 5.95%          6.12% / 5.95%
 =========================================  =====================  ===================
 
+The bank's port budgets in its four placed contexts (``make reports``) miss
+by up to -393.8 ps at SS and -34.6 ps at FF in functional mode (was -356.4
+and -115.6 ps), -987.4 and -626.1 ps in shift mode (was -782.2 and -522.3
+ps), and by -9.3 ps early at FF (was -10.1 ps).
+
 ``u_bank1``'s pin now misses the 25 ps match by 5.5 ps at SS. The global
 route had already put the bank pins 20 to 30 ps later than on
 top-be-06-wide-spine (362.8 to 387.6 against 340.7 to 360.7 ps), on the same

@@ -84,7 +84,7 @@ bank's timing views as well.
 | track use over the banks | under 75% | 59.4% over `u_bank1`, 52.9% over `u_bank2`, routed | `make crossing_tracks` on top-be-07-long-wires |
 | flat utilization | reported | 55.6% of the core | `make flat_utilization` on top-be-07-long-wires |
 | top routed slack, extracted | setup and hold met at SS and FF | setup -143.9 ps (SS), hold -18.6 ps (FF) on the bank views (miss); flat, func mode, setup -159.9 ps (SS), hold -18.6 ps (FF); shift mode, hold -9.1 ps (SS), -18.6 ps (FF) (miss) | `runs/top-be-07-long-wires.rst` (`signoff run`), `make flat_timing` on top-be-07-long-wires |
-| bank port budgets in the placed contexts | met at SS and FF | late misses down to -356.4 ps at SS and -115.6 ps at FF in func mode, -782.2 ps at SS and -522.3 ps at FF in shift mode, early -10.1 ps in shift mode (miss) | `make reports` (`doc/reports/port_budgets.rst`) on top-be-06-wide-spine |
+| bank port budgets in the placed contexts | met at SS and FF | late misses down to -393.8 ps at SS and -34.6 ps at FF in func mode, -987.4 ps at SS and -626.1 ps at FF in shift mode, early -9.3 ps at FF (miss) | `make reports` (`doc/reports/port_budgets.rst`) on top-be-07-long-wires |
 | top IR drop | at most 2% (top share) | VDD 2.17%, VSS 2.17% (miss) | `runs/top-be-07-long-wires.rst` (`signoff run`) |
 | scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-07-long-spine |
 
