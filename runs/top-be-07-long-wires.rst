@@ -218,6 +218,9 @@ DRC, LVS, hold, IR and clock-slew figures are the closest to sign-off so
 far, and its setup, signal-slew and clock-arrival misses are listed with
 these figures.
 
+``make handoff`` then rebuilt the views of both levels from this layout and
+the reports above, and every read-back passed.
+
 Not run
 -------
 
