@@ -1,7 +1,14 @@
 source flow/icache/setup.tcl
 source flow/icache/eco_route.tcl
 
-read_db $build_dir/5_route.odb
+# one round of repair: it reads the routed database of the stage before it (the route stage for the first round,
+# the round before for each later one) with that database's router markers, and writes TARGET.repair.odb, which
+# eco_detail.tcl routes. Later rounds add fixes that the first one lacks (see the ECO rounds in top_backend.mk).
+set source [env_or ECO_SOURCE 5_route]
+set target [env_or ECO_TARGET 5_eco]
+set round [env_or ECO_ROUND 1]
+puts "eco round $round: $source to $target"
+read_db $build_dir/$source.odb
 
 # new cells placed inside a region (clock and hold buffers beside the region's registers) join its group, so
 # that legalization keeps them there. The regions are a quarter full at most.
@@ -132,7 +139,7 @@ proc base_cell {master} {
   regsub {_ASAP7_75t_\w+$} $master ""
 }
 
-extract_wires $build_dir/5_route.odb $build_dir/5_route.spef
+extract_wires $build_dir/$source.odb $build_dir/$source.spef
 set hold_margin [env_or HOLD_MARGIN 6]
 read_constraints 0
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -165,19 +172,40 @@ foreach inst [$block getInsts] {
   }
 }
 set clock_drivers {}
+set split_clock_nets {}
 dict for {name net} $slow_clock_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend clock_drivers [$iterm getInst]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$round >= 3 && [stronger_master $master] eq $master} {
+        lappend split_clock_nets $net
+      } else {
+        lappend clock_drivers [$iterm getInst]
+      }
     }
   }
 }
 puts "[dict size $slow_clock_nets] clock nets with pins over $clock_slew_limit ps at SS, [llength $clock_drivers] buffers\
   to strengthen"
 
+# from the second round on, flops whose output slew is over the kit's 320 ps on the extracted wires, less a
+# margin, are sized up, since repair_design leaves them: on top-be-08-routed-eco a patch register's output read 0.46 ns
+set slow_flops {}
+if {$round >= 2} {
+  foreach inst [$block getInsts] {
+    if {[string match SDFHx1_* [[$inst getMaster] getName]]} {
+      set pin [get_pins [[$inst findITerm QN] getName /]]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 280} {
+        lappend slow_flops $inst
+      }
+    }
+  }
+  puts "[llength $slow_flops] flops over 280 ps of output slew at SS to size up"
+}
+
 # nets with router markers left by the route stage lose their wires, so that the router starts them afresh
-lassign [read_markers $build_dir/5_route.drc.rpt] marked_nets marker_boxes
-puts "route stage: [llength $marker_boxes] router markers on [llength $marked_nets] nets"
+lassign [read_markers $build_dir/$source.drc.rpt] marked_nets marker_boxes
+puts "$source: [llength $marker_boxes] router markers on [llength $marked_nets] nets"
 
 set before [net_pins $block]
 set places [dict create]
@@ -193,6 +221,9 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires; only new and resized cells move. Setup keeps a margin, because the new cells'
 # nets have no extracted wires here and are timed short.
 global_route -start_incremental
+foreach inst $slow_flops {
+  $inst swapMaster [[ord::get_db] findMaster [string map {SDFHx1 SDFHx3} [[$inst getMaster] getName]]]
+}
 foreach inst $clock_drivers {
   set stronger [stronger_master [[$inst getMaster] getName]]
   puts "clock driver [$inst getName]: [[$inst getMaster] getName] to $stronger"
@@ -205,6 +236,12 @@ if {[catch {repair_design} message]} {
   puts "repair_design stopped: $message"
 }
 read_constraints 0
+if {$round >= 3} {
+  source flow/icache/eco_split.tcl
+  split_slow_nets [env_or ECO_SPLIT_SLEW 300] 24
+  split_clock_nets $split_clock_nets
+  split_critical_nets 200 16
+}
 repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN 15]
 read_constraints 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
@@ -266,6 +303,6 @@ puts "$changed nets to route again for [llength $cells] new, moved or resized ce
   and [llength $crossing] nets that cross those cells"
 # the placement's congestion is still there, and without -allow_congestion the incremental route stops on it
 global_route -end_incremental -allow_congestion -congestion_iterations 3 \
-  -congestion_report_file $build_dir/5_eco.congestion.rpt
+  -congestion_report_file $build_dir/$target.congestion.rpt
 
-write_db $build_dir/5_eco.repair.odb
+write_db $build_dir/$target.repair.odb
