@@ -122,7 +122,8 @@ proc buffer_at_driver {net} {
   }
   lassign [$driver getAvgXY] ok x y
   incr ::split_count
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell [get_lib_cells BUFx6f_ASAP7_75t_L] \
+  # with both corners loaded the name matches one cell in each corner's library
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex [get_lib_cells BUFx6f_ASAP7_75t_L] 0] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_split_$::split_count -net_name eco_split_net_$::split_count
   return 1
