@@ -20,20 +20,23 @@ $(eval $(call flow_stage,icache,5_groute,groute.tcl,$(TOP_DIR)/4_cts.odb,constra
 $(eval $(call flow_stage,icache,5_route,route.tcl,$(TOP_DIR)/5_groute.odb,))
 # ECO rounds on the routed strip: each repairs on the extracted wires of the database before it and routes
 # again, its repair and its route in sessions of their own (see eco_detail.tcl). The first round repairs
-# timing and design rules; the second also sizes up flops of slow output; the third also splits the loads
-# of long nets, clock leaves and the worst paths' fanouts (eco_split.tcl).
+# timing and design rules; the second also sizes up flops of slow output. The third only swaps threshold
+# flavours on the second's routed database (eco_vt.tcl) and routes nothing.
 ECO_SCRIPTS := $(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco.tcl flow/icache/eco_detail.tcl flow/icache/eco_route.tcl \
   flow/icache/eco_extract.tcl constraints/icache.func.sdc
-# usage: $(call eco_round,TARGET,SOURCE,ROUND,EXTRA_INPUTS)
+# usage: $(call eco_round,TARGET,SOURCE,ROUND)
 define eco_round
-$(TOP_DIR)/$(1).sha: FORCE ; $$(call content_hash,$(ECO_SCRIPTS) $(4))
+$(TOP_DIR)/$(1).sha: FORCE ; $$(call content_hash,$(ECO_SCRIPTS))
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha $(TOP_DIR)/$(2).odb
 	ECO_SOURCE=$(2) ECO_TARGET=$(1) ECO_ROUND=$(3) $$(FLOW_RUN) -log $(TOP_DIR)/$(1).log flow/icache/eco.tcl
 	ECO_TARGET=$(1) $$(FLOW_RUN) -log $(TOP_DIR)/$(1)_route.log flow/icache/eco_detail.tcl
 endef
-$(eval $(call eco_round,5_eco,5_route,1,))
-$(eval $(call eco_round,5_eco2,5_eco,2,))
-$(eval $(call eco_round,5_eco3,5_eco2,3,flow/icache/eco_split.tcl))
+$(eval $(call eco_round,5_eco,5_route,1))
+$(eval $(call eco_round,5_eco2,5_eco,2))
+$(TOP_DIR)/5_eco3.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco_vt.tcl flow/icache/eco_route.tcl constraints/icache.func.sdc)
+$(TOP_DIR)/5_eco3.odb: $(TOP_DIR)/5_eco3.sha $(TOP_DIR)/5_eco2.odb
+	ECO_SOURCE=5_eco2 ECO_TARGET=5_eco3 $(FLOW_RUN) -log $(TOP_DIR)/5_eco3.log flow/icache/eco_vt.tcl
+$(TOP_DIR)/5_eco3.spef $(TOP_DIR)/5_eco3.drc.rpt: $(TOP_DIR)/5_eco3.odb
 
 # fill, netlist and the streamed layout come from one session, with the bank's layout when it exists.
 # The layout is streamed from the last ECO round's database; TOP_FINISH_SOURCE=5_route takes the routed one.

@@ -172,16 +172,10 @@ foreach inst [$block getInsts] {
   }
 }
 set clock_drivers {}
-set split_clock_nets {}
 dict for {name net} $slow_clock_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {$round >= 3 && [stronger_master $master] eq $master} {
-        lappend split_clock_nets $net
-      } else {
-        lappend clock_drivers [$iterm getInst]
-      }
+      lappend clock_drivers [$iterm getInst]
     }
   }
 }
@@ -236,12 +230,6 @@ if {[catch {repair_design} message]} {
   puts "repair_design stopped: $message"
 }
 read_constraints 0
-if {$round >= 3} {
-  source flow/icache/eco_split.tcl
-  split_slow_nets [env_or ECO_SPLIT_SLEW 300] 24
-  split_clock_nets $split_clock_nets
-  split_critical_nets 200 16
-}
 repair_timing -setup -repair_tns 100 -setup_margin [env_or ECO_SETUP_MARGIN 15]
 read_constraints 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
