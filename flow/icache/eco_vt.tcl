@@ -19,7 +19,9 @@ kit_settings
 set_propagated_clock [all_clocks]
 read_constraints 0
 
-set setup_margin [env_or ECO_VT_SETUP_MARGIN 5]
+# the margin covers the bank's ports: with the first margin of 5 ps, flat timing of the whole strip read a path
+# from u_bank3's return-queue head into the top 2.9 ps short where the bank's timing view gave it over 12.6 ps
+set setup_margin [env_or ECO_VT_SETUP_MARGIN 25]
 set hold_margin [env_or ECO_VT_HOLD_MARGIN 2]
 
 # the SLVT twin of an RVT or LVT cell
