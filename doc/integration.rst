@@ -179,8 +179,9 @@ reached the bank pins at 325.1 to 336.1 ps at SS and 233.4 to 243.6 ps at FF,
 within 25 ps of the declaration in all four instances. That of
 top-be-07-long-wires, whose global route was more congested, reached them at
 339.1 to 350.5 ps at SS and 247.0 to 258.0 ps at FF, and after its ECO stage
-(top-be-08-routed-eco) at 339.4 to 354.9 ps and 247.3 to 262.5 ps, so
-``u_bank1`` misses by 9.9 ps at SS.
+(top-be-08-routed-eco) at 339.4 to 354.9 ps and 247.3 to 262.5 ps, and after
+the ECO rounds (top-be-10-eco-rounds) at 339.4 to 355.3 ps and 247.3 to 262.8
+ps, so ``u_bank1`` misses by 10.3 ps at SS.
 
 Arrival at the ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -202,43 +203,43 @@ period, not from the strip's.
      - Limit
    * - Mean arrival at the strip's flip-flops, which the cores and the L2
        must match
-     - 537.8 ps
-     - 360.8 ps
+     - 537.9 ps
+     - 360.9 ps
      - within 25 ps
    * - Arrival over the top's flip-flops and SRAMs
      - 510.2 to 655.7 ps
-     - 301.1 to 431.8 ps
+     - 301.1 to 431.9 ps
      - at most 595 ps
    * - Arrival over the banks' flip-flops and SRAMs
-     - 552.6 to 621.5 ps
-     - 378.1 to 425.2 ps
+     - 552.6 to 622.1 ps
+     - 378.1 to 425.6 ps
      - at most 595 ps
    * - Skew over every flip-flop and SRAM pin of both levels
-     - 145.4 ps
+     - 145.5 ps
      - 130.8 ps
      - at most 100 ps
    * - Arrival at the four banks' clock pins
-     - 339.4 to 354.9 ps
-     - 247.3 to 262.5 ps
+     - 339.4 to 355.3 ps
+     - 247.3 to 262.8 ps
      - within 25 ps of the declaration
    * - Declared bank latency
      - 320 ps
      - 245 ps
      -
 
-The arrivals are those of the routed strip of top-be-08-routed-eco, on its
+The arrivals are those of the routed strip of top-be-10-eco-rounds, on its
 sign-off extraction (``make reports``, doc/reports/clock_table.rst and
 doc/reports/port_budgets.rst). ``u_bank1``'s pin misses the declaration by
-9.9 ps at SS, the top's latest leaves and the banks' latest flip-flops pass
-595 ps at SS, and the skew over both levels is 145.4 ps, so these figures
+10.3 ps beyond the match at SS, the top's latest leaves and the banks' latest
+flip-flops pass 595 ps at SS, and the skew over both levels is 145.5 ps, so these figures
 will move when the tree is rebuilt. The SRAM timing under them is the abstract
 views', and the figures are estimates.
 
 The bank's port budgets, checked in each of its four placed contexts on the
-same layout, miss in every session: the worst late margin is -304.9 ps at SS
-and -36.8 ps at FF in functional mode, at ``u_bank0``'s request pins, and
--990.8 ps at SS in shift mode (``rst_n`` and the scan ports), and the worst
-early margin is -9.3 ps (both modes at FF). The report gives each bank and
+same layout, miss in every session: the worst late margin is -225.3 ps at SS
+(``u_bank0``) and -8.2 ps at FF (``u_bank3``) in functional mode, and
+-991.0 ps at SS and -629.1 ps at FF in shift mode (``rst_n`` and the scan
+ports), and the worst early margin is -9.3 ps (both modes at FF). The report gives each bank and
 port group.
 
 The AHB budgets count in the same way from the mean arrival of ``ahb_hclk`` at
@@ -445,8 +446,8 @@ passes on, because ASAP7's ``SDFH`` cells have only an inverted output.
 The chains hold 25,550 flip-flops. The lengths are those of the stitch at the
 current outline (bank-05-outline and top-be-06-wide-spine). A full load takes
 2,006 shift cycles, 20.1 us at 10 ns. The scan shift simulation passed all 21
-chains on the routed layouts of top-be-06-wide-spine, top-be-07-long-wires and
-top-be-08-routed-eco.
+chains on the routed layouts of top-be-06-wide-spine, top-be-07-long-wires,
+top-be-08-routed-eco and top-be-10-eco-rounds.
 
 Power
 -----
@@ -567,7 +568,7 @@ drops add.
    * - Top level
      - 2% (14 mV)
      - The bump feed points to the bank pins and the top's cells
-     - VDD 2.17% (15.2 mV), VSS 2.17% (15.2 mV), top-be-08-routed-eco
+     - VDD 2.18% (15.3 mV), VSS 2.17% (15.2 mV), top-be-10-eco-rounds
 
 The top's analysis draws each bank's sign-off power at the bank's supply pins,
 so the current of the whole strip passes through the top's mesh in it. On the
@@ -580,8 +581,14 @@ of top-be-04-spine-bands and 3.29% and 2.77% on that of top-be-06-wide-spine,
 both worst at the top's cells in the north band at the north-east corner of
 ``u_bank1`` (224.4, 101.3 um), beside the overlay SRAM stack. On
 top-be-07-long-wires it read 2.17% on each rail, VDD at ``u_bank1``'s load
-and VSS at the overlay SRAM ``g_sram[0]``, and the same after its ECO stage
-(top-be-08-routed-eco). The top's share is still missed.
+and VSS at the overlay SRAM ``g_sram[0]``, and the same after its first ECO
+round (top-be-08-routed-eco). After the third round (top-be-10-eco-rounds),
+whose threshold swaps added leakage, VDD read 2.18% at the top's cells beside
+``u_bank1``'s north-east corner (224.4, 102.9 um). With each bump's feed
+points spread over its 16 um pad, the drop of top-be-08-routed-eco read
+2.05% and 2.13%, so the drop lies in the mesh between the bumps rather than
+at the feed points. The top's share is still missed; it needs a denser mesh
+or bump grid.
 
 Hand-off views
 --------------
@@ -744,7 +751,7 @@ Limits
 The bank is signed off at its current outline (bank-05-outline): its whole
 sign-off run passes. The top level is not signed off. It is routed at an
 outline of 69,991 um\ :sup:`2`, over the 67,240 um\ :sup:`2` goal, and its
-whole sign-off run stays open on the limits below (top-be-08-routed-eco).
+whole sign-off run stays open on the limits below (top-be-10-eco-rounds).
 All figures rest on the abstract SRAM views.
 
 .. list-table::
@@ -756,41 +763,44 @@ All figures rest on the abstract SRAM views.
      - Run
    * - Die area
      - 69,991 um\ :sup:`2` against the goal of 67,240 um\ :sup:`2`
-     - top-be-08-routed-eco
-   * - Setup at SS
-     - -56.9 ps on 54 endpoints (TNS -1.09 ns) on the bank views, from the
-       classify registers to the request pins of ``u_bank0``; -71.5 ps flat
-       with the routed banks (TNS -5.4 ns), at ``u_bank0``'s head registers.
-       Hold is met at every corner in both modes, flat as well
-     - top-be-08-routed-eco
+     - top-be-10-eco-rounds
+   * - Timing
+     - Met: setup +17.0 ps at SS and hold +4.6 ps at FF on the bank views,
+       flat with the routed banks setup +2.3 ps at SS and hold +4.8 ps at
+       FF, in both modes. The flat margin is smallest on the request path
+       from the classify registers into ``u_bank0``, through a hold buffer
+       inside the bank
+     - top-be-10-eco-rounds
    * - Clock insertion and skew
-     - Latest arrival 655.7 ps at SS against 595 ps; skew 145.4 ps at SS and
+     - Latest arrival 655.7 ps at SS against 595 ps; skew 145.5 ps at SS and
        130.8 ps at FF over all flip-flops and SRAM pins of both levels,
        against 100 ps. ``u_bank1``'s pin misses the declared latency by
-       9.9 ps at SS
-     - top-be-08-routed-eco
+       10.3 ps beyond the 25 ps match at SS
+     - top-be-10-eco-rounds
    * - Clock slew
-     - 92.5 ps against 60 ps at TT on 3 clock pins, worst at
+     - 90.0 ps against 60 ps at TT on 3 clock pins, worst at
        ``u_regs.g_patch[0].client[1]_reg``. Port-register skew is met
-     - top-be-08-routed-eco
+     - top-be-10-eco-rounds
    * - Signal slew
-     - Over 320 ps on 92 pins at SS, worst 0.49 ns
-     - top-be-08-routed-eco
+     - Over 320 ps on 76 pins at SS, worst 0.44 ns, on 7 nets routed round
+       the spine's congestion
+     - top-be-10-eco-rounds
    * - Routing
-     - 4 router markers after the ECO stage's route, all spacing markers.
-       DRC (in the windows that the sign-off command draws) and LVS pass
-     - top-be-08-routed-eco
+     - 2 router markers after the ECO rounds, both spacing markers. DRC (in
+       the windows that the sign-off command draws) and LVS pass
+     - top-be-10-eco-rounds
    * - Congestion
      - 33 global-route overflows after placement and 48 congested cells
        after repair at global route, most in the north band over ``u_bank1``
      - top-be-07-long-wires
    * - ECO stage
-     - One round of repair and route on the routed strip. A second round on
-       the ECO's own wires has not been run
-     - top-be-08-routed-eco
+     - Two rounds of repair and route and a round of threshold swaps. A
+       round that split the loads of slow nets made timing worse, since the
+       router took the new nets round the congestion
+     - top-be-10-eco-rounds
    * - Top IR drop
-     - VDD 2.17% and VSS 2.17% against 2%
-     - top-be-08-routed-eco
+     - VDD 2.18% and VSS 2.17% against 2%
+     - top-be-10-eco-rounds
    * - Hit latency
      - 8 cycles, equal to the cores' bound, with no spare stage
      - ``+test=workload``

@@ -248,9 +248,9 @@ the figure.
    * - ``top-be-10-eco-rounds``
      - top
      - two more ECO rounds on top-be-08-routed-eco (a route and a threshold swap), GDS, whole sign-off run (open), own checks
-     - +12.6 extracted (FLAT_SETUP flat)
+     - +17.0 extracted (+2.3 flat)
      - 0
-     - +5.7 (FF)
+     - +4.6 (FF)
      - 2 router markers
      - none in the 147 windows drawn
-     - 69,991 die, hold buffers HOLD_BUF
+     - 69,991 die, hold buffers 6.77%

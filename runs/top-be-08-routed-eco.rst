@@ -154,7 +154,8 @@ and routed 175 changed and 175 crossing nets in 18 iterations (75 minutes,
 peak 30.4 GB, 6,755 markers to 2). On the stage's own extraction it read
 setup -18.8 ps (this run -56.9 ps), hold +5.7 ps and 84 pins over the slew
 or capacitance limits (112). That layout was neither streamed nor signed
-off, and these figures are estimates until it is.
+off, and these figures are estimates until it is. The ECO stage of the main
+branch now runs it as its second round (runs/top-be-10-eco-rounds.rst).
 
 Not run
 -------

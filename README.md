@@ -20,18 +20,20 @@ floorplans (`runs/top-be-03-outline.rst`, `runs/top-be-04-spine-bands.rst`,
 `runs/top-be-05-centre-spread.rst`). The die is now 605.664 x 115.560 um
 (69,991 um2, 4.1% over that goal), with the added width in the spine, and is
 routed to GDS with the four banks merged in. The routed strip of
-top-be-07-long-wires went through the top's ECO stage
-(`runs/top-be-08-routed-eco.rst`, the picture above), which repaired it on
-its extracted wires and routed it again to 4 router markers. Its whole
-sign-off run now passes DRC (in the windows that the command draws) and
-LVS, and hold at every corner, and stays open on the 4 router markers;
-setup -56.9 ps at the request pins of `u_bank0`; signal slew on 92 pins and
-clock slew on 3; IR drop 2.17% on each rail against the top's 2%; the
-die-area goal; and the clock, whose latest leaf arrives at 655.7 ps against
-595 ps, with a flat skew of 145.4 ps, and whose pin of `u_bank1` misses the
-declared latency by 9.9 ps at SS. Every open item stands in
-`signoff/pending` with its figure, and the testbench's known gaps are listed
-below.
+top-be-07-long-wires went through three rounds of the top's ECO stage
+(`runs/top-be-08-routed-eco.rst`, `runs/top-be-10-eco-rounds.rst`, the
+picture above): two that repaired it on its extracted wires and routed the
+changed nets again, and a third that only swaps threshold flavours on the
+paths with little slack. Its whole sign-off run passes setup (+17.0 ps at
+SS) and hold (+4.6 ps at FF) in both modes at every corner, DRC (in the
+windows that the command draws) and LVS, and flat timing of the whole strip
+passes too (+2.3 ps at SS). It stays open on 2 router markers; signal slew
+on 76 pins and clock slew on 3, on nets that the router took round the
+spine's congestion; IR drop 2.18% against the top's 2%; the die-area goal;
+and the clock, whose latest leaf arrives at 655.7 ps against 595 ps, with a
+flat skew of 145.5 ps, and whose pin of `u_bank1` misses the declared
+latency by 10.3 ps at SS. Every open item stands in `signoff/pending` with
+its figure, and the testbench's known gaps are listed below.
 
 Release 1.0 was cut from the layouts of top-be-03-outline and
 bank-05-outline (`runs/release-1.0.rst`): the bank's release run of the
@@ -61,31 +63,31 @@ bank's timing views as well.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, top sign-off of top-be-08-routed-eco |
+| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, top sign-off of top-be-10-eco-rounds |
 | hit latency, port to port | at most 8 cycles | 8 cycles | bench `+test=workload` |
 | line-SRAM server rate, one client | one fetch per cycle | 1.00 return per cycle | bench `+test=server` |
 | bank cells | about 22,000, at most 44,000 | 16,301 synthesized (`RQ_DEPTH` 6) | `make synth`, commit af4d383 |
 | top cells | about 18,000, at most 36,000 | 34,473 synthesized | `make synth`, commit 4c76c8f |
-| die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-08-routed-eco |
-| SLVT share | at most 25% of cells | 6.5% at the top, 6.6% of the strip's 134,627 cells | `make vt_mix` on top-be-08-routed-eco |
+| die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-10-eco-rounds |
+| SLVT share | at most 25% of cells | 7.3% at the top, 7.0% of the strip's 134,656 cells | `make vt_mix` on top-be-10-eco-rounds |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches at the top | `signoff run --only coverage`, commit fc19f1d |
 | mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 85%, top 100% and 95% | `signoff run --only mutants` at commit f39b50c |
 | bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
 | top setup slack, placed | no worse than -47 ps | +13.0 ps placed, -59.9 ps on global-route wires after repair | `runs/top-be-07-long-wires.rst` |
-| top global-route overflow | none | 33 after placement, 48 congested cells after repair at global route (miss); 4 router markers after the ECO stage | `runs/top-be-07-long-wires.rst`, `runs/top-be-08-routed-eco.rst` |
+| top global-route overflow | none | 33 after placement, 48 congested cells after repair at global route (miss); 2 router markers after the ECO rounds (miss) | `runs/top-be-07-long-wires.rst`, `runs/top-be-10-eco-rounds.rst` |
 | bank routed slack, extracted | setup and hold met at SS and FF | setup +41.6 ps (SS), hold +5.4 ps | `runs/bank-05-outline.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | within the clock budget of the specification | 180 to 235 ps at SS from the bank's pin (55 ps), its SS view | `runs/bank-05-outline.rst` |
-| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 339.4 to 354.9 ps SS (`u_bank1` misses by 9.9 ps), 247.3 to 262.5 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-08-routed-eco |
-| insertion delay, every flop and SRAM pin | at most 595 ps | 655.7 ps at SS (miss), 431.8 ps at FF; skew 145.4 ps SS, 130.8 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-08-routed-eco |
-| hold buffers | under 10% of cell area | bank 5.95%, top 6.75% | `make clock_table_SS` on top-be-08-routed-eco |
+| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 339.4 to 355.3 ps SS (`u_bank1` misses by 10.3 ps) (miss), 247.3 to 262.8 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-10-eco-rounds |
+| insertion delay, every flop and SRAM pin | at most 595 ps | 655.7 ps at SS (miss), 431.9 ps at FF; skew 145.5 ps SS, 130.8 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-10-eco-rounds |
+| hold buffers | under 10% of cell area | bank 5.95%, top 6.77% | `make clock_table_SS` on top-be-10-eco-rounds |
 | bank IR drop | at most 1% (bank share) | 0.61% VDD, 0.57% VSS | `runs/bank-05-outline.rst` |
 | bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-05-outline.rst` |
-| track use over the banks | under 75% | 59.4% over `u_bank1`, 52.9% over `u_bank2`, routed | `make crossing_tracks` on top-be-08-routed-eco |
-| flat utilization | reported | 55.7% of the core | `make flat_utilization` on top-be-08-routed-eco |
-| top routed slack, extracted | setup and hold met at SS and FF | setup -56.9 ps (SS) on the bank views, hold met (miss); flat, func mode, setup -71.5 ps (SS), hold +1.0 ps (FF); shift mode met (miss) | `runs/top-be-08-routed-eco.rst` (`signoff run`), `make flat_timing` on top-be-08-routed-eco |
-| bank port budgets in the placed contexts | met at SS and FF | late misses down to -304.9 ps at SS and -36.8 ps at FF in func mode, -990.8 ps at SS and -628.5 ps at FF in shift mode, early -9.3 ps at FF (miss) | `make reports` (`doc/reports/port_budgets.rst`) on top-be-08-routed-eco |
-| top IR drop | at most 2% (top share) | VDD 2.17%, VSS 2.17% (miss) | `runs/top-be-08-routed-eco.rst` (`signoff run`) |
-| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-08-routed-eco |
+| track use over the banks | under 75% | 59.4% over `u_bank1`, 52.9% over `u_bank2`, routed | `make crossing_tracks` on top-be-10-eco-rounds |
+| flat utilization | reported | 55.7% of the core | `make flat_utilization` on top-be-10-eco-rounds |
+| top routed slack, extracted | setup and hold met at SS and FF | setup +17.0 ps (SS) and hold +4.6 ps (FF) on the bank views; flat, func mode, setup +2.3 ps (SS), hold +4.8 ps (FF); shift mode met | `runs/top-be-10-eco-rounds.rst` (`signoff run`), `make flat_timing` on top-be-10-eco-rounds |
+| bank port budgets in the placed contexts | met at SS and FF | late misses down to -225.3 ps at SS and -8.2 ps at FF in func mode, -991.0 ps at SS and -629.1 ps at FF in shift mode, early -9.3 ps at FF (miss) | `make reports` (`doc/reports/port_budgets.rst`) on top-be-10-eco-rounds |
+| top IR drop | at most 2% (top share) | VDD 2.18%, VSS 2.17% (miss) | `runs/top-be-10-eco-rounds.rst` (`signoff run`) |
+| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-10-eco-rounds |
 
 ## Known gaps of the testbench
 
@@ -205,7 +207,7 @@ sign-off checks of both levels. It ends with a line `N passed, N failed`.
 | `make check_floorplan` | floorplan and scan targets of both placed levels |
 | `make cts_bank`, `make route_bank`, `make gds_bank` | the bank's clock tree, routing with its ECO stage, and GDS |
 | `make bank_views` | the bank's abstract and SS, TT and FF timing views from its final layout (`BANK_VIEW_SOURCE=3_place` gives placed views) |
-| `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, global and detailed routing (`ROUTE_ITERATIONS`, 15) with its ECO stage (`ECO_ROUTE_ITERATIONS`, 20), and GDS from the ECO stage's database with the bank's layout merged in |
+| `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, global and detailed routing (`ROUTE_ITERATIONS`, 15) with its ECO rounds (`5_eco` and `5_eco2` repair and route again, `ECO_ROUTE_ITERATIONS`, 20; `5_eco3` swaps threshold flavours only, `ECO_VT_SETUP_MARGIN`, 25 ps), and GDS from the last round's database with the bank's layout merged in |
 | `make final_pictures` | pictures of both final layouts |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, each read back in the tool that uses it (`make handoff_cases` sees each read-back fail on a bad input) |
 | `make reports RUN=NAME COMMIT=HASH` | the delivered clock table and port-budget report in `doc/reports/` |
