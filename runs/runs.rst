@@ -254,3 +254,21 @@ the figure.
      - 2 router markers
      - none in the 147 windows drawn
      - 69,991 die, hold buffers 6.77%
+   * - ``bank-06-straps``
+     - bank
+     - GDS with 0.216 um M5 straps, whole sign-off run passed in a checkout of the branch top-be-11 (not recorded)
+     - +24.6 extracted
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,661 (IR 0.41%)
+   * - ``top-be-11-grid-and-gap``
+     - top
+     - rebuilt from the floorplan on bank-06-straps (branch top-be-11), routed, ECO stage under way
+     - -143.4 extracted (routed)
+     - not read
+     - -30.3 (routed)
+     - 46 router markers
+     - not run
+     - 69,991 die, IR 1.49% (estimate)

@@ -35,6 +35,19 @@ flat skew of 145.5 ps, and whose pin of `u_bank1` misses the declared
 latency by 10.3 ps at SS. Every open item stands in `signoff/pending` with
 its figure, and the testbench's known gaps are listed below.
 
+A rebuild of both levels is under way on the branch `top-be-11`, for the
+classes that no ECO on this layout can close (`runs/bank-06-straps.rst`,
+`runs/top-be-11-grid-and-gap.rst`): M5 supply straps of 0.216 um in the bank
+and at the top and 2 um M8 rows, which a rebuilt grid on this layout's
+routed strip put at 1.81% and 1.59%; the overlay SRAMs a row apart, whose
+abutment made one of the two router markers; clock targets corrected by the
+offsets read on this layout's extracted wires; and the resistance-aware
+global route of `runs/top-be-09-resistance-aware.rst`. Its bank reads
+SIGNOFF PASS in a checkout of the branch; its top is routed (46 router
+markers before its ECO stage, the bank pins at 299.1 to 307.9 ps at SS, IR
+drop estimated at 1.49% and 1.56%) and not signed off. The flow and every
+figure on the main branch are those of top-be-10-eco-rounds.
+
 Release 1.0 was cut from the layouts of top-be-03-outline and
 bank-05-outline (`runs/release-1.0.rst`): the bank's release run of the
 sign-off command passes and the top's fails. `make handoff` builds the views
