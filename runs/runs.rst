@@ -265,7 +265,7 @@ the figure.
      - 8,661 (IR 0.41%)
    * - ``top-be-11-grid-and-gap``
      - top
-     - rebuilt from the floorplan on bank-06-straps (branch top-be-11), routed, ECO stage under way
+     - rebuilt from the floorplan on bank-06-straps (branch top-be-11), routed; the first ECO round's route stopped on pins without access and is run again
      - -143.4 extracted (routed)
      - not read
      - -30.3 (routed)

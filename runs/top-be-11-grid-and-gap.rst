@@ -194,3 +194,26 @@ routed database with that run's instance power (names that no longer exist,
 mostly repair buffers, get none, so the figures are estimates), read 1.49%
 of VDD and 1.56% of VSS (1.43% and 1.44% on the placement). The worst points
 are the overlay SRAMs.
+
+ECO stage, first round
+----------------------
+
+The first round's repair (``make build/icache/5_eco.odb``, ten threads)
+moved the eight pins and marked 1,323 nets to route again for 624 new, moved
+or resized cells and the route stage's markers, and 1,545 nets that cross
+those cells. Its detailed route stopped three times on a pin without an
+access point (DRT-1231), on scan flops of a client's return data and of the
+classify registers (``cl0_ret_data[225]_reg/SE``,
+``g_client[0].u_classify.patch_mask[138]_reg/SI`` and ``patch_mask[234]_reg/SE``),
+after 42,047, 15,394, 46,246 and 19,533 markers in its iterations, and the
+stage failed, since it allowed two restarts. It now allows eight
+(commit after 94a6312 on the branch), and the round was started again at the
+end of this session; its result is not part of this record.
+
+Not done
+--------
+
+The ECO rounds, the finish stage, both sign-off runs from the main branch,
+the own checks, the clock table and port budgets, and the hand-off views of
+this layout. The bank's run is not in ``runs/signoff.csv`` until it is run
+from the main branch with the lock compared.

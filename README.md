@@ -44,7 +44,7 @@ abutment made one of the two router markers; clock targets corrected by the
 offsets read on this layout's extracted wires; and the resistance-aware
 global route of `runs/top-be-09-resistance-aware.rst`. Its bank reads
 SIGNOFF PASS in a checkout of the branch; its top is routed (46 router
-markers before its ECO stage, the bank pins at 299.1 to 307.9 ps at SS, IR
+markers before its ECO stage, whose first round stopped and is run again; the bank pins at 299.1 to 307.9 ps at SS, IR
 drop estimated at 1.49% and 1.56%) and not signed off. The flow and every
 figure on the main branch are those of top-be-10-eco-rounds.
 
