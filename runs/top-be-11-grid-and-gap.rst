@@ -207,7 +207,7 @@ classify registers (``cl0_ret_data[225]_reg/SE``,
 ``g_client[0].u_classify.patch_mask[138]_reg/SI`` and ``patch_mask[234]_reg/SE``),
 after 42,047, 15,394, 46,246 and 19,533 markers in its iterations, and the
 stage failed, since it allowed two restarts. It now allows eight
-(commit after 94a6312 on the branch), and the round was started again at the
+(commit 3291ed2 on the branch), and the round was started again at the
 end of this session; its result is not part of this record.
 
 Not done
