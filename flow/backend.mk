@@ -10,6 +10,9 @@ $(eval $(call flow_stage,icache_bank,5_route,route.tcl,$(BANK_DIR)/4_cts.odb,con
 $(eval $(call flow_stage,icache_bank,5_eco,eco.tcl,$(BANK_DIR)/5_route.odb,constraints/icache_bank.func.sdc flow/icache_bank/extract.tcl))
 $(BANK_DIR)/5_route.spef: $(BANK_DIR)/5_route.odb
 
+# the bank's stages run at a fixed thread count, which fixes their results
+$(addprefix $(BANK_DIR)/,2_floorplan.odb 2_pdn.odb 3_place.odb 4_cts.odb 5_route.odb 5_eco.odb 6_final.gds): private override THREADS = 8
+
 # fill, netlist and the streamed layout come from one session
 $(BANK_DIR)/6_final.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache_bank/setup.tcl flow/icache_bank/finish.tcl constraints/icache_bank.func.sdc)
 $(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.sha $(BANK_DIR)/5_eco.odb

@@ -48,6 +48,6 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/
 # the top's routing stages run at a fixed thread count, which fixes their results; detailed routing
 # takes fourteen, since it is most of the run and nothing else runs beside it, and the ECO stage, whose
 # rounds' routes repair the whole die, ten
-$(TOP_DIR)/5_groute.odb $(TOP_DIR)/6_final.gds: private override THREADS = 8
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_groute.odb $(TOP_DIR)/6_final.gds: private override THREADS = 8
 $(addprefix $(TOP_DIR)/,$(TOP_ECO_ROUNDS)): private override THREADS = 10
 $(TOP_DIR)/5_route.odb: private override THREADS = 14

@@ -197,7 +197,10 @@ foreach bterm [$block getBTerms] {
   lassign [pin_box [$bterm getName]] layer x0 y0 x1 y1
   foreach shape $supply_shapes {
     lassign $shape slayer sx0 sy0 sx1 sy1
-    if {$slayer eq $layer && $x1 + 0.024 > $sx0 && $x0 - 0.024 < $sx1 && $y1 + 0.024 > $sy0 && $y0 - 0.024 < $sy1} {
+    # the technology's spacing table on M4 and M5: 0.072 um beside a shape wider than 0.025 um, else 0.024 um
+    set clearance [expr {min($sx1 - $sx0, $sy1 - $sy0) > 0.025 ? 0.072 : 0.024}]
+    if {$slayer eq $layer && $x1 + $clearance > $sx0 && $x0 - $clearance < $sx1 && $y1 + $clearance > $sy0
+        && $y0 - $clearance < $sy1} {
       lappend shorted [$bterm getName]
       break
     }

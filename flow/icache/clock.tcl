@@ -151,6 +151,17 @@ set bank_insertion [expr {([lindex $bank_tree 0] + [lindex $bank_tree 1]) / 2}]
 puts [format "bank tree %.1f to %.1f ps at SS" {*}$bank_tree]
 set bank_target [dict get $declared_bank_latency SS]
 
+# Offsets of the routed strip against this stage's estimate (clock wires as M7), read per sink at SS on the
+# extraction of top-be-10-eco-rounds (top-be-11-grid-and-gap): the bank pins arrived 23 ps after the estimate on
+# average and the top's flops and SRAMs 39 ps after it, and flat timing put the banks' own sinks 32 ps after the
+# range that their SS view gives. The estimate keeps M7, whose error scatters least.
+set routed_offset_banks 23.0
+set routed_offset_registers 39.0
+set flat_offset_bank_tree 32.0
+# the bank pins aim 10 ps before the declared latency once routed, so that the latest bank stays inside the
+# 25 ps match and its latest sink under the insertion limit
+set bank_goal [expr {$bank_target - 10}]
+
 proc master {name} {
   return [[ord::get_db] findMaster $name]
 }
@@ -604,8 +615,11 @@ proc bank_latency {} {
 }
 
 tune_chain clk_root $clock_net [[$block findInst clk_trunk_west] findITerm A] $west_end \
-  [expr {$centre_y - 4 * $row_height}] $bank_target bank_latency
-set register_target [expr {max($bank_target, [bank_latency]) + $bank_insertion}]
+  [expr {$centre_y - 4 * $row_height}] [expr {$bank_goal - $routed_offset_banks}] bank_latency
+# the top's registers aim at the banks' mean sink once routed: the bank pins' routed arrival, the view's mid-range
+# and the flat offset, less the registers' own routed offset
+set register_target [expr {max($bank_goal, [bank_latency] + $routed_offset_banks) + $bank_insertion \
+  + $flat_offset_bank_tree - $routed_offset_registers}]
 # each tap is tuned so that its latest group, a gated tree or the tap's own registers, arrives at the target,
 # and the earlier groups are then delayed up to it. Tuned to the mean of all its registers, the spine's gated
 # trees of 79 registers stood 60 ps after the target.
@@ -636,6 +650,15 @@ proc latest_group {net} {
   }
   return $latest
 }
+# a tap whose latest group arrives after the target without any chain cannot be made earlier, so the target
+# rises to it and the other taps are delayed to match
+estimate_parasitics -placement
+foreach tap {west inner_west spine inner_east east} {
+  set unchained [latest_group [dict get $tap_net $tap]]
+  puts [format "tap %s: latest group %.1f ps unchained" $tap $unchained]
+  set register_target [expr {max($register_target, $unchained)}]
+}
+puts [format "register target %.1f ps, bank pins %.1f ps (estimates)" $register_target [bank_latency]]
 proc tune_taps {} {
   foreach tap {west inner_west spine inner_east east} {
     tune_chain clk_tap_$tap [dict get $::tap_feed $tap] [[$::block findInst clk_tap_$tap] findITerm A] \

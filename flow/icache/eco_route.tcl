@@ -123,7 +123,8 @@ proc clear_over_cells {insts} {
 # detailed route of the database as it stands: the nets without wires are routed along their guides, and the
 # router repairs its markers around them, ripping up held wires where it must. A pin with a single access point
 # stops the router (DRT-1231) when a worker's box takes in the pin but not that point; the nets of that cell then
-# lose their wires and the route runs again, twice at most.
+# lose their wires and the route runs again, eight times at most: the first round of top-be-11-grid-and-gap stopped
+# three times on different scan flops' pins.
 proc route_eco {drc_file iterations} {
   set block [ord::get_db_block]
   set stops 0
@@ -132,7 +133,7 @@ proc route_eco {drc_file iterations} {
     -droute_end_iter $iterations -verbose 1]} message]} {
     set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
     incr stops
-    if {$stops > 2 || [llength $pins] == 0} {
+    if {$stops > 8 || [llength $pins] == 0} {
       error "eco route: detailed route stopped ($message)"
     }
     puts "eco route: detailed route stopped on pins without access: $pins"

@@ -93,10 +93,14 @@ foreach bank [lrange $banks 2 3] {
 # overlay memories stacked against the spine's west side, the patch memory against its east side, pins inward.
 # None stands in the middle of the spine, where the most east-west wires cross.
 set centre_y [expr {$die_height / 2}]
-set y [expr {round(($centre_y - $memory_height) / $row_height) * $row_height}]
+# The two stand a row apart: abutted, the upper memory's first output pin, 0.048 um above its edge on M4, faced
+# the lower one's wide M4 obstruction, which needs 0.072 um, and was a router marker that no route could remove
+# (top-be-10-eco-rounds).
+set memory_gap $row_height
+set y [expr {round(($centre_y - $memory_height - $memory_gap / 2) / $row_height) * $row_height}]
 foreach memory $overlays {
   place_macro -macro_name [$memory getName] -location [list $spine_x0 $y] -orientation MY
-  set y [expr {$y + $memory_height}]
+  set y [expr {$y + $memory_height + $memory_gap}]
 }
 set y [expr {round(($centre_y - $memory_height / 2) / $row_height) * $row_height}]
 place_macro -macro_name [$patch getName] -location [list [expr {$spine_x1 - $memory_width}] $y] -orientation R0

@@ -163,8 +163,12 @@ puts "non-default rules taken off $ndr_nets clock nets"
 
 # ten rounds against congestion, since a placement that needs more has not routed here
 file delete $build_dir/5_route.congestion.rpt $build_dir/5_route.incremental.rpt
+# Each of the stage's global routes takes the clock nets and the tenth of the signal nets with the least slack
+# onto the layers of least resistance: that put the bank pins within 7.3 ps of each other and the latest leaf
+# 35 ps earlier at the same congestion (top-be-09-resistance-aware).
+set route_flags {-critical_nets_percentage 10 -resistance_aware}
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_route.congestion.rpt \
-  -verbose
+  -verbose {*}$route_flags
 
 puts "global route: [congested_cells $build_dir/5_route.congestion.rpt] congested cells"
 
@@ -237,7 +241,8 @@ clear_blocked
 pad_comparators
 detailed_placement -max_displacement {500 200}
 check_placement -verbose
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_route.incremental.rpt
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_route.incremental.rpt \
+  {*}$route_flags
 set overflow [congested_cells $build_dir/5_route.incremental.rpt]
 puts "global route after repair: $overflow congested cells"
 
@@ -300,7 +305,8 @@ clear_blocked
 pad_comparators
 detailed_placement -max_displacement {500 200}
 check_placement -verbose
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_route.incremental.rpt
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_route.incremental.rpt \
+  {*}$route_flags
 set overflow [congested_cells $build_dir/5_route.incremental.rpt]
 puts "global route after hold repair on the routed layers' figures: $overflow congested cells"
 

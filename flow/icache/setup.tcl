@@ -17,13 +17,16 @@ source flow/lib/kit.tcl
 set_thread_count [env_or THREADS 4]
 
 # cell straps on M5, shared by the grid and by pin placement
-set strap_width 0.12
+# 0.216 um wide: with layers made ideal on a copy of the routed strip of top-be-10-eco-rounds, the 0.12 um straps
+# held the largest share of the top's IR drop (top-be-11-grid-and-gap)
+set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 8.64
 set strap_offset 2.16
 
 # supply mesh: wide M8 rows on short via stacks, wide M9 straps, a narrow ring in the die margin
-set row_width 1.8
+# M8 rows at 2.0 um, the technology's largest M8 width
+set row_width 2.0
 set stack_cuts 5
 set mesh_width 2.0
 set mesh_spacing 1.0

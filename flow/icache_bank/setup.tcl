@@ -12,7 +12,10 @@ source flow/lib/kit.tcl
 set_thread_count [env_or THREADS 4]
 
 # supply straps on M5, shared by the grid and by pin placement
-set strap_width 0.12
+# 0.216 um wide, so that the top's via stacks onto them have two columns of cuts: on a copy of the routed strip
+# of top-be-10-eco-rounds, the stacks into the banks were the largest part of the top's IR drop left once the
+# top's own straps were widened (bank-06-straps)
+set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 4.32
 set strap_offset 1.08

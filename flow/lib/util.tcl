@@ -46,9 +46,13 @@ proc ports_matching {patterns} {
 }
 
 # x or y ranges that the strap pairs of one grid occupy, widened by the signal spacing
+# A strap is wider than 0.025 um, so the technology's spacing table wants 0.072 um between it and a pin; a pin's
+# centre therefore stays 0.084 um (0.072 plus half of a 0.024 um pin) from the strap's edge. With 0.05 um, 8 client
+# pins of the top stood 0.060 um from a strap's end and were router markers (top-be-11-grid-and-gap), and 12 of
+# the bank's pins stood as close to its straps.
 proc strap_ranges {from to offset pitch width spacing} {
   set ranges {}
-  set margin 0.05
+  set margin 0.084
   for {set start [expr {$from + $offset - $width / 2}]} {$start < $to} {set start [expr {$start + $pitch}]} {
     lappend ranges [list [expr {$start - $margin}] [expr {$start + 2 * $width + $spacing + $margin}]]
   }
