@@ -1,6 +1,6 @@
 .PHONY: cts_top route_top gds_top
 
-TOP_ECO_ROUNDS := 5_eco.odb 5_eco2.odb 5_eco3.odb
+TOP_ECO_ROUNDS := 5_vt.odb 5_eco.odb 5_eco2.odb 5_eco3.odb
 TOP_FINISH_SOURCE ?= 5_eco3
 
 cts_top: $(TOP_DIR)/4_cts.odb
@@ -18,10 +18,12 @@ ALLOW_OVERFLOW ?= 1
 $(TOP_DIR)/5_groute.odb: private export ALLOW_OVERFLOW := $(ALLOW_OVERFLOW)
 $(eval $(call flow_stage,icache,5_groute,groute.tcl,$(TOP_DIR)/4_cts.odb,constraints/icache.func.sdc))
 $(eval $(call flow_stage,icache,5_route,route.tcl,$(TOP_DIR)/5_groute.odb,))
-# ECO rounds on the routed strip: each repairs on the extracted wires of the database before it and routes
-# again, its repair and its route in sessions of their own (see eco_detail.tcl). The first round repairs
-# timing and design rules; the second also sizes up flops of slow output. The third only swaps threshold
-# flavours on the second's routed database (eco_vt.tcl) and routes nothing.
+# ECO rounds on the routed strip: a threshold round (eco_vt.tcl) first swaps flavours on the routed database and
+# routes nothing, since the first repair round of top-be-11-grid-and-gap, from setup -143.4 ps, rerouted 2,868
+# nets and its route stopped three times on pins without access. Each repair round then repairs on the extracted
+# wires of the database before it and routes again, its repair and its route in sessions of their own (see
+# eco_detail.tcl). The first repairs timing and design rules; the second also sizes up flops of slow output. The
+# last only swaps threshold flavours on the second's routed database and routes nothing.
 ECO_SCRIPTS := $(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco.tcl flow/icache/eco_detail.tcl flow/icache/eco_route.tcl \
   flow/icache/eco_extract.tcl constraints/icache.func.sdc
 # usage: $(call eco_round,TARGET,SOURCE,ROUND)
@@ -31,9 +33,14 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha $(TOP_DIR)/$(2).odb
 	ECO_SOURCE=$(2) ECO_TARGET=$(1) ECO_ROUND=$(3) $$(FLOW_RUN) -log $(TOP_DIR)/$(1).log flow/icache/eco.tcl
 	ECO_TARGET=$(1) $$(FLOW_RUN) -log $(TOP_DIR)/$(1)_route.log flow/icache/eco_detail.tcl
 endef
-$(eval $(call eco_round,5_eco,5_route,1))
+VT_SCRIPTS := $(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco_vt.tcl flow/icache/eco_route.tcl flow/icache/eco_extract.tcl \
+  constraints/icache.func.sdc
+$(TOP_DIR)/5_vt.sha: FORCE ; $(call content_hash,$(VT_SCRIPTS))
+$(TOP_DIR)/5_vt.odb: $(TOP_DIR)/5_vt.sha $(TOP_DIR)/5_route.odb
+	ECO_SOURCE=5_route ECO_TARGET=5_vt ECO_VT_EXTRACT=1 $(FLOW_RUN) -log $(TOP_DIR)/5_vt.log flow/icache/eco_vt.tcl
+$(eval $(call eco_round,5_eco,5_vt,1))
 $(eval $(call eco_round,5_eco2,5_eco,2))
-$(TOP_DIR)/5_eco3.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco_vt.tcl flow/icache/eco_route.tcl constraints/icache.func.sdc)
+$(TOP_DIR)/5_eco3.sha: FORCE ; $(call content_hash,$(VT_SCRIPTS))
 $(TOP_DIR)/5_eco3.odb: $(TOP_DIR)/5_eco3.sha $(TOP_DIR)/5_eco2.odb
 	ECO_SOURCE=5_eco2 ECO_TARGET=5_eco3 $(FLOW_RUN) -log $(TOP_DIR)/5_eco3.log flow/icache/eco_vt.tcl
 $(TOP_DIR)/5_eco3.spef $(TOP_DIR)/5_eco3.drc.rpt: $(TOP_DIR)/5_eco3.odb

@@ -1,8 +1,9 @@
 source flow/icache/setup.tcl
 source flow/icache/eco_route.tcl
 
-# the last ECO round swaps threshold flavours on the routed database of the round before, and adds no cell and
-# no wire. A cell in another flavour has the same outline and pins, so every wire stays where it is and the
+# a threshold round swaps flavours on a routed database, and adds no cell and no wire. It runs first on the route
+# stage's database, so that the first repair round starts nearer to closure and reroutes fewer nets, and last on
+# the second repair round's. A cell in another flavour has the same outline and pins, so every wire stays where it is and the
 # extracted wires stay valid. Each round that routed new nets lost some of its repair to their detours round
 # the spine's congestion (see runs/top-be-10-eco-rounds.rst), so this one touches no net.
 set source [env_or ECO_SOURCE 5_eco2]
@@ -11,8 +12,12 @@ puts "eco threshold round: $source to $target"
 read_db $build_dir/$source.odb
 set block [ord::get_db_block]
 
-# the extracted wires of the source, written by its route session
+# the extracted wires of the source, written by its route session, or extracted here when the source is the route
+# stage's database, which writes none
 set ::clock_tree_built 1
+if {[env_or ECO_VT_EXTRACT 0]} {
+  extract_wires $build_dir/$source.odb $build_dir/$source.spef
+}
 set ::spef_file $build_dir/$source.spef
 read_constraints 0
 kit_settings
