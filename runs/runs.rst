@@ -272,3 +272,12 @@ the figure.
      - 46 router markers
      - not run
      - 69,991 die, IR 1.49% (estimate)
+   * - ``bank-07-pin-margin``
+     - bank
+     - GDS on main from an empty build folder, pins 0.084 um from the straps, eight threads; whole sign-off run passed and recorded
+     - +18.7 extracted
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 8,661 (IR 0.41%)
