@@ -12,8 +12,9 @@ AHB-Lite slave and the invalidation sequencer. The strip has 27 SRAMs.
 
 The design is **not signed off**. The bank partition is signed off at its
 outline of 100.872 x 85.860 um: its whole sign-off run reads SIGNOFF PASS,
-and its figures are recorded in `runs/signoff.csv` (`runs/bank-05-outline.rst`,
-rebuilt from synthesis with the same figures in `runs/top-be-06-wide-spine.rst`).
+and its figures are recorded in `runs/signoff.csv` (`runs/bank-07-pin-margin.rst`,
+built on the main branch from an empty build folder with 0.216 um M5
+straps: setup +18.7 ps, hold +6.1 ps, IR drop 0.41%).
 
 The top level did not route at the RTL-freeze outline of 67,240 um2 in three
 floorplans (`runs/top-be-03-outline.rst`, `runs/top-be-04-spine-bands.rst`,
@@ -88,13 +89,13 @@ bank's timing views as well.
 | bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
 | top setup slack, placed | no worse than -47 ps | +13.0 ps placed, -59.9 ps on global-route wires after repair | `runs/top-be-07-long-wires.rst` |
 | top global-route overflow | none | 33 after placement, 48 congested cells after repair at global route (miss); 2 router markers after the ECO rounds (miss) | `runs/top-be-07-long-wires.rst`, `runs/top-be-10-eco-rounds.rst` |
-| bank routed slack, extracted | setup and hold met at SS and FF | setup +41.6 ps (SS), hold +5.4 ps | `runs/bank-05-outline.rst`, `signoff run` (SIGNOFF PASS) |
-| bank internal insertion | within the clock budget of the specification | 180 to 235 ps at SS from the bank's pin (55 ps), its SS view | `runs/bank-05-outline.rst` |
+| bank routed slack, extracted | setup and hold met at SS and FF | setup +18.7 ps (SS), hold +6.1 ps | `runs/bank-07-pin-margin.rst`, `signoff run` (SIGNOFF PASS) |
+| bank internal insertion | within the clock budget of the specification | 170.3 to 222.8 ps at SS from the bank's pin (52.5 ps), its SS view | `runs/bank-07-pin-margin.rst` |
 | declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 339.4 to 355.3 ps SS (`u_bank1` misses by 10.3 ps) (miss), 247.3 to 262.8 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-10-eco-rounds |
 | insertion delay, every flop and SRAM pin | at most 595 ps | 655.7 ps at SS (miss), 431.9 ps at FF; skew 145.5 ps SS, 130.8 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-10-eco-rounds |
 | hold buffers | under 10% of cell area | bank 5.95%, top 6.77% | `make clock_table_SS` on top-be-10-eco-rounds |
-| bank IR drop | at most 1% (bank share) | 0.61% VDD, 0.57% VSS | `runs/bank-05-outline.rst` |
-| bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-05-outline.rst` |
+| bank IR drop | at most 1% (bank share) | 0.41% VDD, 0.40% VSS (estimate) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
+| bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
 | track use over the banks | under 75% | 59.4% over `u_bank1`, 52.9% over `u_bank2`, routed | `make crossing_tracks` on top-be-10-eco-rounds |
 | flat utilization | reported | 55.7% of the core | `make flat_utilization` on top-be-10-eco-rounds |
 | top routed slack, extracted | setup and hold met at SS and FF | setup +17.0 ps (SS) and hold +4.6 ps (FF) on the bank views; flat, func mode, setup +2.3 ps (SS), hold +4.8 ps (FF); shift mode met | `runs/top-be-10-eco-rounds.rst` (`signoff run`), `make flat_timing` on top-be-10-eco-rounds |
