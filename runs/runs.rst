@@ -281,3 +281,12 @@ the figure.
      - 0
      - 0
      - 8,661 (IR 0.41%)
+   * - ``top-be-12-rebuild``
+     - top
+     - rebuilt on main from an empty build folder on bank-07-pin-margin, routed, threshold round, streamed and signed off whole (fail); the first repair round's route was stopped by the kernel and restarted
+     - -29.3 extracted (-132.5 routed)
+     - not read
+     - -29.0 (FF)
+     - 25 after placement, 50 congested cells, 81 router markers
+     - 1,099 in the 147 windows drawn
+     - 69,991 die, IR 1.53%

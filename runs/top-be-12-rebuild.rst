@@ -99,3 +99,122 @@ misses are shift paths into the scan inputs of ``u_fill_spine.out_data``
 (-29.7 ps at ``out_data[235]_reg/SI``, scan controls free). The database
 misses the rule of no overflow, as every top placement has, and was routed
 so that the strip reaches a layout whose misses can be read and listed.
+
+Detailed route
+--------------
+
+``make build/icache/5_route.odb``: fifteen iterations at 14 threads took
+2 h 15 min (peak 33.8 GB; top-be-11-grid-and-gap: 83 minutes)::
+
+    iteration    0       1       2       3      4      5      6      7      8    9    10   11   12   13   14   15
+    markers      45,134  19,475  19,053  4,818  2,656  1,604  1,269  1,034  865  725  423  296  219  114  87   81
+
+The route stops at its 15 iterations (``ROUTE_ITERATIONS``) with 81
+markers: 30 end-of-line keep-outs, 17 shorts, 12 metal spacings, 11 cut
+spacings, 10 end-of-line spacings and a cut short. 79 of them lie among the
+classify and patch registers of the spine at x 288.5 to 297.1 um, y 59.4 to
+100.0 um, where top-be-11-grid-and-gap had 29 of its 46; one lies at
+(305.7, 59.4) um and one at the north-east corner of ``u_bank3``
+(593.1, 100.0) um. None lies at the overlay SRAMs and none at a client pin.
+
+Threshold round on the routed strip
+-----------------------------------
+
+``5_vt`` (``eco_vt.tcl`` on the route stage's database and its own
+extraction, 25 ps setup margin, 2 ps hold margin, scan controls free for
+hold)::
+
+    5_route: setup -132.5 ps in functional mode, hold -27.9 ps with the scan controls free
+    pass 1: 232 endpoints under 25 ps, 1090 cells to SLVT, setup now -49.0 ps
+    pass 2: 34 endpoints under 25 ps, 31 cells to SLVT, setup now -37.0 ps
+    pass 3: 21 endpoints under 25 ps, 21 cells to SLVT, setup now -4.7 ps
+    pass 4: 10 endpoints under 25 ps, 5 cells to SLVT, setup now -1.0 ps
+    pass 5: 9 endpoints under 25 ps, 3 cells to SLVT, setup now 1.4 ps
+    ...
+    pass 10: 6 endpoints under 25 ps, 5 cells to SLVT, setup now 2.3 ps
+    hold pass 1: 141 endpoints under 2 ps, 2 cells back, hold now -29.0 ps
+    hold pass 2: 140 endpoints under 2 ps, 0 cells back, hold now -29.0 ps
+    5_vt: 1170 cells to SLVT; setup -29.3 ps in functional mode, hold -29.0 ps with the scan controls free
+
+The swaps alone took setup from -132.5 ps to +2.3 ps with no wire moved.
+The hold pass put back two cells whose paths missed hold, and setup fell
+to -29.3 ps with them: a cell on a hold-critical shift path also lay on the
+worst functional path. The round re-extracts the route stage's database,
+which the route stage had already extracted; that cost about ten minutes.
+
+ECO stage's first repair round
+------------------------------
+
+``5_eco`` (``eco.tcl`` on ``5_vt``, ten threads) read the threshold round's
+database on its own extraction (setup -29.3 ps, hold -29.0 ps), found no
+clock pin over 60 ps, and marked 1,092 nets to route again for 518 new,
+moved or resized cells and the 81 markers' nets, and 1,124 nets that cross
+those cells (top-be-11-grid-and-gap: 1,323 and 1,545 from setup -143.4 ps).
+Its route started at 03:05 and was stopped by the kernel's out-of-memory
+killer 6.5 minutes in, at 29 GB, while the sign-off run below ran beside it
+(the route had been given the higher out-of-memory score, so that the
+sign-off run would be the one to survive). The route was started again from
+the stage's repair database (``eco_detail.tcl``) at 03:31; its result is not
+in this record.
+
+Sign-off of the threshold round's layout
+----------------------------------------
+
+The threshold round's database was streamed with the finish stage
+(``FINISH_SOURCE=5_vt``, 3 minutes) in a second checkout of commit 2c1c15c
+with its own build folder, and signed off whole there (``signoff run
+signoff/icache.toml``, 36 minutes)::
+
+    SIGNOFF FAIL icache (not signed off): 20 passed; failed: ir, drc, lvs, slack, levels; open: routing, clocks, electrical, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+* ``ir`` failed only because nothing failed under its pending row any more:
+  VDD drops 1.53% (10.7 mV, at a repair buffer beside ``u_bank1``'s
+  north-east corner, (224.4, 102.9) um) and VSS 1.44% (10.1 mV, at the
+  overlay SRAM ``g_sram[0]``), against 2%, with the same 64 feed points a
+  rail. The row was removed.
+* ``levels`` failed because the bank's sign-off run lies in the main
+  checkout's build folder, not in the second checkout's; it did not fail on
+  top-be-10-eco-rounds, whose two runs shared a folder.
+* ``slack``: setup -29.3 ps at SS on 2 endpoints, hold -29.0 ps at FF on 98
+  (shift paths into scan inputs), output hold -0.3 ps at ``scan_out[16]``.
+  The repair round above mends these; they are now a pending row.
+* ``drc``: 1,093 markers of M4.W.3 in the 147 windows drawn, the M4 pad
+  (0.216 x 0.096 um, an even multiple of the 0.024 um minimum height) of
+  pdngen's via ``VIA_via4_5_216_96_2_1_250_58`` under the 0.216 um straps,
+  read in the merged GDS at (586.8, 96.2) and (591.1, 97.0) um; and 6
+  markers among the spine's router markers. top-be-10-eco-rounds had none
+  in the windows its run drew. Now a pending row; the grid's connects need
+  a via with a pad of odd height.
+* ``lvs``: 13 shorts, all at router markers in the spine. Now a pending row.
+* ``clocks``: clock slew at TT 53.3 ps, met (90.0 ps on top-be-10). Port
+  skew 98.7 ps at SS against 47.05 ps: ``cmd_block[6]_reg/CLK`` at 431.1 ps
+  against the mean 529.7 ps, 70 of 2,087 port registers over. These
+  registers hang directly on a tap's net, and the clock stage delays only
+  trees below a clock gate or a branch buffer; the stage's estimate already
+  read the earliest flop at 432.6 ps.
+* ``electrical``: 331 pins over 320 ps at SS, worst the scan-enable pins of
+  the return crossbar's egress clock gates (0.52 ns); the repair round's
+  ``repair_design`` had not run on this database.
+* ``routing``: the route stage's 81 markers.
+* The die-area goal and the record row stay open as before.
+
+====================================  ======================  ======================
+figure (sign-off, extracted)          top-be-10-eco-rounds    this run, threshold
+                                      (after three ECO        round (no repair
+                                      rounds)                 round yet)
+====================================  ======================  ======================
+setup, func SS                        +17.0 ps                -29.3 ps
+hold, FF                              +4.6 ps                 -29.0 ps
+static IR drop VDD / VSS              2.18% / 2.17%           1.53% / 1.44%
+clock slew at TT                      90.0 ps (3 pins)        53.3 ps
+port-register skew, SS                met                     98.7 ps
+signal slew over 320 ps, SS           76 pins                 331 pins
+router markers                        2                       81
+DRC in the windows drawn              none                    1,099
+power (workload, TT)                                          54.8 mW
+standard-cell area                                            8,486 um2
+wire length                                                   1,265,145 um
+====================================  ======================  ======================
+
+Power and IR drop rest on the SRAMs' typical Liberty and assumed macro
+power, and the top's timing on the bank's views, so all are estimates.

@@ -18,36 +18,33 @@ straps: setup +18.7 ps, hold +6.1 ps, IR drop 0.41%).
 
 The top level did not route at the RTL-freeze outline of 67,240 um2 in three
 floorplans (`runs/top-be-03-outline.rst`, `runs/top-be-04-spine-bands.rst`,
-`runs/top-be-05-centre-spread.rst`). The die is now 605.664 x 115.560 um
-(69,991 um2, 4.1% over that goal), with the added width in the spine, and is
-routed to GDS with the four banks merged in. The routed strip of
-top-be-07-long-wires went through three rounds of the top's ECO stage
-(`runs/top-be-08-routed-eco.rst`, `runs/top-be-10-eco-rounds.rst`, the
-picture above): two that repaired it on its extracted wires and routed the
-changed nets again, and a third that only swaps threshold flavours on the
-paths with little slack. Its whole sign-off run passes setup (+17.0 ps at
-SS) and hold (+4.6 ps at FF) in both modes at every corner, DRC (in the
-windows that the command draws) and LVS, and flat timing of the whole strip
-passes too (+2.3 ps at SS). It stays open on 2 router markers; signal slew
-on 76 pins and clock slew on 3, on nets that the router took round the
-spine's congestion; IR drop 2.18% against the top's 2%; the die-area goal;
-and the clock, whose latest leaf arrives at 655.7 ps against 595 ps, with a
-flat skew of 145.5 ps, and whose pin of `u_bank1` misses the declared
-latency by 10.3 ps at SS. Every open item stands in `signoff/pending` with
-its figure, and the testbench's known gaps are listed below.
+`runs/top-be-05-centre-spread.rst`). The die is 605.664 x 115.560 um
+(69,991 um2, 4.1% over that goal), with the added width in the spine.
 
-A rebuild of both levels is under way on the branch `top-be-11`, for the
-classes that no ECO on this layout can close (`runs/bank-06-straps.rst`,
-`runs/top-be-11-grid-and-gap.rst`): M5 supply straps of 0.216 um in the bank
-and at the top and 2 um M8 rows, which a rebuilt grid on this layout's
-routed strip put at 1.81% and 1.59%; the overlay SRAMs a row apart, whose
-abutment made one of the two router markers; clock targets corrected by the
-offsets read on this layout's extracted wires; and the resistance-aware
-global route of `runs/top-be-09-resistance-aware.rst`. Its bank reads
-SIGNOFF PASS in a checkout of the branch; its top is routed (46 router
-markers before its ECO stage, whose first round stopped and is run again; the bank pins at 299.1 to 307.9 ps at SS, IR
-drop estimated at 1.49% and 1.56%) and not signed off. The flow and every
-figure on the main branch are those of top-be-10-eco-rounds.
+The flow on the main branch is now that of `runs/top-be-12-rebuild.rst`,
+which rebuilt both levels from synthesis in an empty build folder: M5
+supply straps of 0.216 um in the bank and at the top and 2 um M8 rows, the
+overlay SRAMs a row apart, pins 0.084 um clear of the straps, clock targets
+corrected by the offsets read on the extracted wires of top-be-10-eco-rounds,
+resistance-aware global routes, and a threshold-swap round ahead of the ECO
+stage's repair rounds. The strip is routed (81 router markers, all but two
+among the spine's classify and patch registers). Its layout after the
+threshold round, streamed and signed off whole (the picture above), passes
+the top's IR drop for the first time (1.53% VDD, 1.44% VSS against 2%) and
+the clock slew (53.3 ps at TT against 60), and reads SIGNOFF FAIL: setup
+-29.3 ps at SS and hold -29.0 ps at FF, which the ECO stage's repair round
+mends and whose route had not finished; 1,093 DRC markers of one rule
+(M4.W.3) at pdngen's vias under the wider straps; 13 shorts at the router
+markers; port-register skew 98.7 ps against 47.05; signal slew on 331 pins;
+the die-area goal. Every failed and open item stands in `signoff/pending`
+with its figure and cause.
+
+The previous layout, top-be-10-eco-rounds (`runs/top-be-10-eco-rounds.rst`),
+built by the flow before this rebuild, passed setup (+17.0 ps) and hold
+(+4.6 ps), DRC in the windows drawn and LVS, and stayed open on 2 router
+markers, slew on 76 pins, clock slew on 3, IR drop 2.18% and the clock
+table. Its databases are gone with the machine that built them; its records
+stay in `runs/`.
 
 Release 1.0 was cut from the layouts of top-be-03-outline and
 bank-05-outline (`runs/release-1.0.rst`): the bank's release run of the
@@ -82,13 +79,13 @@ bank's timing views as well.
 | line-SRAM server rate, one client | one fetch per cycle | 1.00 return per cycle | bench `+test=server` |
 | bank cells | about 22,000, at most 44,000 | 16,301 synthesized (`RQ_DEPTH` 6) | `make synth`, commit af4d383 |
 | top cells | about 18,000, at most 36,000 | 34,473 synthesized | `make synth`, commit 4c76c8f |
-| die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-10-eco-rounds |
+| die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-12-rebuild |
 | SLVT share | at most 25% of cells | 7.3% at the top, 7.0% of the strip's 134,656 cells | `make vt_mix` on top-be-10-eco-rounds |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches at the top | `signoff run --only coverage`, commit fc19f1d |
 | mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 85%, top 100% and 95% | `signoff run --only mutants` at commit f39b50c |
 | bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
-| top setup slack, placed | no worse than -47 ps | +13.0 ps placed, -59.9 ps on global-route wires after repair | `runs/top-be-07-long-wires.rst` |
-| top global-route overflow | none | 33 after placement, 48 congested cells after repair at global route (miss); 2 router markers after the ECO rounds (miss) | `runs/top-be-07-long-wires.rst`, `runs/top-be-10-eco-rounds.rst` |
+| top setup slack, placed | no worse than -47 ps | +6.5 ps placed, -43.4 ps on global-route wires after repair | `runs/top-be-12-rebuild.rst` |
+| top global-route overflow | none | 25 after placement, 50 congested cells after repair at global route (miss); 81 router markers after detailed route (miss) | `runs/top-be-12-rebuild.rst` |
 | bank routed slack, extracted | setup and hold met at SS and FF | setup +18.7 ps (SS), hold +6.1 ps | `runs/bank-07-pin-margin.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | within the clock budget of the specification | 170.3 to 222.8 ps at SS from the bank's pin (52.5 ps), its SS view | `runs/bank-07-pin-margin.rst` |
 | declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 339.4 to 355.3 ps SS (`u_bank1` misses by 10.3 ps) (miss), 247.3 to 262.8 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-10-eco-rounds |
@@ -98,9 +95,9 @@ bank's timing views as well.
 | bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
 | track use over the banks | under 75% | 59.4% over `u_bank1`, 52.9% over `u_bank2`, routed | `make crossing_tracks` on top-be-10-eco-rounds |
 | flat utilization | reported | 55.7% of the core | `make flat_utilization` on top-be-10-eco-rounds |
-| top routed slack, extracted | setup and hold met at SS and FF | setup +17.0 ps (SS) and hold +4.6 ps (FF) on the bank views; flat, func mode, setup +2.3 ps (SS), hold +4.8 ps (FF); shift mode met | `runs/top-be-10-eco-rounds.rst` (`signoff run`), `make flat_timing` on top-be-10-eco-rounds |
+| top routed slack, extracted | setup and hold met at SS and FF | setup -29.3 ps (SS) and hold -29.0 ps (FF) on the bank views after the threshold round, before the ECO stage's repair round (miss); top-be-10-eco-rounds read +17.0 and +4.6 ps after its three rounds | `runs/top-be-12-rebuild.rst` (`signoff run`) |
 | bank port budgets in the placed contexts | met at SS and FF | late misses down to -225.3 ps at SS and -8.2 ps at FF in func mode, -991.0 ps at SS and -629.1 ps at FF in shift mode, early -9.3 ps at FF (miss) | `make reports` (`doc/reports/port_budgets.rst`) on top-be-10-eco-rounds |
-| top IR drop | at most 2% (top share) | VDD 2.18%, VSS 2.17% (miss) | `runs/top-be-10-eco-rounds.rst` (`signoff run`) |
+| top IR drop | at most 2% (top share) | VDD 1.53%, VSS 1.44% (estimate) | `runs/top-be-12-rebuild.rst` (`signoff run`) |
 | scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-10-eco-rounds |
 
 ## Known gaps of the testbench
