@@ -183,15 +183,21 @@ signoff/icache.toml``, 36 minutes)::
   pdngen's via ``VIA_via4_5_216_96_2_1_250_58`` under the 0.216 um straps,
   read in the merged GDS at (586.8, 96.2) and (591.1, 97.0) um; and 6
   markers among the spine's router markers. top-be-10-eco-rounds had none
-  in the windows its run drew. Now a pending row; the grid's connects need
-  a via with a pad of odd height.
+  in the windows its run drew. A scratch grid of the bank's floorplan
+  (``pdn.tcl`` on this flow's ``2_floorplan.odb``, its vias counted by
+  name) has that via at 1,847 places, with a 0.096 um pad, where the
+  0.12 um straps had ``VIA45_1_2_58_58``; ``-max_columns 1`` on both of the
+  bank grid's connects left the 1,847 as they were. Now a pending row; the
+  grid needs a via whose M4 pad is an odd multiple of 0.024 um tall.
 * ``lvs``: 13 shorts, all at router markers in the spine. Now a pending row.
 * ``clocks``: clock slew at TT 53.3 ps, met (90.0 ps on top-be-10). Port
   skew 98.7 ps at SS against 47.05 ps: ``cmd_block[6]_reg/CLK`` at 431.1 ps
-  against the mean 529.7 ps, 70 of 2,087 port registers over. These
-  registers hang directly on a tap's net, and the clock stage delays only
-  trees below a clock gate or a branch buffer; the stage's estimate already
-  read the earliest flop at 432.6 ps.
+  against the mean 529.7 ps, 70 of 2,087 port registers over. Traced on
+  the streamed database, ``cmd_block[6]_reg`` hangs below the clock gate
+  ``u_regs.u_held_gate.u_icg_west`` behind the west tap's six-stage chain,
+  and that gate got no early-tree chain, where its inner-west twin has one
+  (``clk_group_158``). Why the stage left it is not yet read; its own
+  estimate already put the earliest flop at 432.6 ps.
 * ``electrical``: 331 pins over 320 ps at SS, worst the scan-enable pins of
   the return crossbar's egress clock gates (0.52 ns); the repair round's
   ``repair_design`` had not run on this database.
