@@ -224,3 +224,35 @@ wire length                                                   1,265,145 um
 
 Power and IR drop rest on the SRAMs' typical Liberty and assumed macro
 power, and the top's timing on the bank's views, so all are estimates.
+
+Own checks on the threshold round's layout
+------------------------------------------
+
+``make own_checks`` in the same second checkout, on that run's netlist and
+parasitics (the bank's from bank-07-pin-margin's sign-off run), started at
+03:31:
+
+====================================  ======================  ======================
+figure                                top-be-10-eco-rounds    this run
+====================================  ======================  ======================
+reset simulation, RTL and netlist     no unknown control bit  no unknown control bit
+scan shift                            21 chains, 25,550       21 chains, 25,550
+                                      flops, longest 2,006    flops, longest 2,006
+flat utilization                      55.7%                   55.4%
+SLVT share, top / bank / strip        7.3% / 7.0% (strip)     8.0% / 6.6% / 7.2%
+tracks used over u_bank0 to u_bank3   59.4% worst (u_bank1)   37.0%, 59.4%, 52.3%, 43.5%
+flat setup, func SS                   +2.3 ps                 -48.8 ps (TNS -2.43 ns),
+                                                              into u_bank1/head_wave[3]
+flat hold, func FF                    +4.8 ps                 -29.0 ps (-11.2 ps SS)
+bank pins at SS (declared 320 +- 25)  339.4 to 355.3 ps       312.7 to 319.7 ps
+banks' sinks at SS                    up to 622.1 ps          513.0 to 567.9 ps
+top's flops and SRAMs at SS           510.2 to 655.7 ps       413.5 to 671.2 ps
+flat skew at SS (limit 100)           145.5 ps                257.6 ps
+latest sink at SS (limit 595)         655.7 ps                671.2 ps
+hold buffers, bank / top              5.95% / 6.77%           5.72% / 6.67%
+====================================  ======================  ======================
+
+Flat timing and the clock table fail, as the sign-off run's slack and port
+skew do. The bank pins now meet the declared latency in every instance; the
+top's tree spreads further than before at both ends: the west clock gate's
+registers early (above) and the spine's leaves late.

@@ -80,7 +80,7 @@ bank's timing views as well.
 | bank cells | about 22,000, at most 44,000 | 16,301 synthesized (`RQ_DEPTH` 6) | `make synth`, commit af4d383 |
 | top cells | about 18,000, at most 36,000 | 34,473 synthesized | `make synth`, commit 4c76c8f |
 | die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-12-rebuild |
-| SLVT share | at most 25% of cells | 7.3% at the top, 7.0% of the strip's 134,656 cells | `make vt_mix` on top-be-10-eco-rounds |
+| SLVT share | at most 25% of cells | 8.0% at the top, 6.6% in the bank, 7.2% of the strip's 133,916 cells | `make vt_mix` on top-be-12-rebuild (threshold round) |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches at the top | `signoff run --only coverage`, commit fc19f1d |
 | mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 85%, top 100% and 95% | `signoff run --only mutants` at commit f39b50c |
 | bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
@@ -88,17 +88,17 @@ bank's timing views as well.
 | top global-route overflow | none | 25 after placement, 50 congested cells after repair at global route (miss); 81 router markers after detailed route (miss) | `runs/top-be-12-rebuild.rst` |
 | bank routed slack, extracted | setup and hold met at SS and FF | setup +18.7 ps (SS), hold +6.1 ps | `runs/bank-07-pin-margin.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | within the clock budget of the specification | 170.3 to 222.8 ps at SS from the bank's pin (52.5 ps), its SS view | `runs/bank-07-pin-margin.rst` |
-| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 339.4 to 355.3 ps SS (`u_bank1` misses by 10.3 ps) (miss), 247.3 to 262.8 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-10-eco-rounds |
-| insertion delay, every flop and SRAM pin | at most 595 ps | 655.7 ps at SS (miss), 431.9 ps at FF; skew 145.5 ps SS, 130.8 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-10-eco-rounds |
-| hold buffers | under 10% of cell area | bank 5.95%, top 6.77% | `make clock_table_SS` on top-be-10-eco-rounds |
+| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 312.7 to 319.7 ps SS, extracted; FF not read on this layout | `make clock_table_SS` on top-be-12-rebuild (threshold round) |
+| insertion delay, every flop and SRAM pin | at most 595 ps | 671.2 ps at SS (miss); skew 257.6 ps SS (miss); FF not read on this layout | `make clock_table_SS` on top-be-12-rebuild (threshold round) |
+| hold buffers | under 10% of cell area | bank 5.72%, top 6.67% | `make clock_table_SS` on top-be-12-rebuild (threshold round) |
 | bank IR drop | at most 1% (bank share) | 0.41% VDD, 0.40% VSS (estimate) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
 | bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
-| track use over the banks | under 75% | 59.4% over `u_bank1`, 52.9% over `u_bank2`, routed | `make crossing_tracks` on top-be-10-eco-rounds |
-| flat utilization | reported | 55.7% of the core | `make flat_utilization` on top-be-10-eco-rounds |
+| track use over the banks | under 75% | 59.4% over `u_bank1`, 52.3% over `u_bank2`, routed | `make crossing_tracks` on top-be-12-rebuild (threshold round) |
+| flat utilization | reported | 55.4% of the core | `make flat_utilization` on top-be-12-rebuild (threshold round) |
 | top routed slack, extracted | setup and hold met at SS and FF | setup -29.3 ps (SS) and hold -29.0 ps (FF) on the bank views after the threshold round, before the ECO stage's repair round (miss); top-be-10-eco-rounds read +17.0 and +4.6 ps after its three rounds | `runs/top-be-12-rebuild.rst` (`signoff run`) |
 | bank port budgets in the placed contexts | met at SS and FF | late misses down to -225.3 ps at SS and -8.2 ps at FF in func mode, -991.0 ps at SS and -629.1 ps at FF in shift mode, early -9.3 ps at FF (miss) | `make reports` (`doc/reports/port_budgets.rst`) on top-be-10-eco-rounds |
 | top IR drop | at most 2% (top share) | VDD 1.53%, VSS 1.44% (estimate) | `runs/top-be-12-rebuild.rst` (`signoff run`) |
-| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-10-eco-rounds |
+| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-12-rebuild (threshold round) |
 
 ## Known gaps of the testbench
 
