@@ -252,7 +252,23 @@ latest sink at SS (limit 595)         655.7 ps                671.2 ps
 hold buffers, bank / top              5.95% / 6.77%           5.72% / 6.67%
 ====================================  ======================  ======================
 
-Flat timing and the clock table fail, as the sign-off run's slack and port
-skew do. The bank pins now meet the declared latency in every instance; the
+At FF the bank pins arrive at 229.8 to 235.0 ps (declared 245 ps), the
+latest sink at 457.2 ps, and the flat skew is 205.7 ps. Flat timing and the
+clock table fail, as the sign-off run's slack and port skew do. The bank pins now meet the declared latency in every instance; the
 top's tree spreads further than before at both ends: the west clock gate's
 registers early (above) and the spine's leaves late.
+
+Not done
+--------
+
+* The first repair round's route (restarted at 03:31 from its repair
+  database; 20,024 markers after its first iteration), the second repair
+  round and the last threshold round, and the stream and sign-off of the
+  repaired layout.
+* The port budgets of the bank in its four placed contexts on this layout
+  (``make own_checks`` had not reached their result when this record was
+  written); ``doc/reports/`` and ``doc/integration.rst`` still describe
+  top-be-10-eco-rounds.
+* The fixes for the causes read here: the M4 to M5 via under the wider
+  straps, the west clock gate's missing chain, the spine's leaves and the
+  markers among the classify and patch registers.

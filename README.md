@@ -88,8 +88,8 @@ bank's timing views as well.
 | top global-route overflow | none | 25 after placement, 50 congested cells after repair at global route (miss); 81 router markers after detailed route (miss) | `runs/top-be-12-rebuild.rst` |
 | bank routed slack, extracted | setup and hold met at SS and FF | setup +18.7 ps (SS), hold +6.1 ps | `runs/bank-07-pin-margin.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | within the clock budget of the specification | 170.3 to 222.8 ps at SS from the bank's pin (52.5 ps), its SS view | `runs/bank-07-pin-margin.rst` |
-| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 312.7 to 319.7 ps SS, extracted; FF not read on this layout | `make clock_table_SS` on top-be-12-rebuild (threshold round) |
-| insertion delay, every flop and SRAM pin | at most 595 ps | 671.2 ps at SS (miss); skew 257.6 ps SS (miss); FF not read on this layout | `make clock_table_SS` on top-be-12-rebuild (threshold round) |
+| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 312.7 to 319.7 ps SS, 229.8 to 235.0 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-12-rebuild (threshold round) |
+| insertion delay, every flop and SRAM pin | at most 595 ps | 671.2 ps at SS (miss), 457.2 ps at FF; skew 257.6 ps SS, 205.7 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-12-rebuild (threshold round) |
 | hold buffers | under 10% of cell area | bank 5.72%, top 6.67% | `make clock_table_SS` on top-be-12-rebuild (threshold round) |
 | bank IR drop | at most 1% (bank share) | 0.41% VDD, 0.40% VSS (estimate) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
 | bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
