@@ -71,3 +71,15 @@ macro power, so both are estimates. The setup margin is 6 ps below
 bank-06-straps' and 23 ps below bank-05-outline's; the top reads the bank
 through these views, and flat timing puts a bank's sinks about 32 ps after
 the view's range (top-be-11-grid-and-gap).
+
+A weakness found after this run
+-------------------------------
+
+The top's sign-off run of top-be-12-rebuild found 1,093 markers of the deck's
+rule M4.W.3 (an M4 shape whose height is an even multiple of the 0.024 um
+minimum) in the windows it drew, each the 0.096 um M4 pad of pdngen's via
+``via4_5_216_96_2_1_250_58`` under a 0.216 um strap, over the banks among
+other places. A scratch grid of this bank's floorplan has that via at 1,847
+places. This bank's own sign-off run drew 36 of the bank's 99 DRC windows
+and met none of them, so its DRC pass does not cover this via; the bank's
+grid needs the same fix as the top's (see ``signoff/pending``, icache:drc).

@@ -14,7 +14,10 @@ The design is **not signed off**. The bank partition is signed off at its
 outline of 100.872 x 85.860 um: its whole sign-off run reads SIGNOFF PASS,
 and its figures are recorded in `runs/signoff.csv` (`runs/bank-07-pin-margin.rst`,
 built on the main branch from an empty build folder with 0.216 um M5
-straps: setup +18.7 ps, hold +6.1 ps, IR drop 0.41%).
+straps: setup +18.7 ps, hold +6.1 ps, IR drop 0.41%). Its DRC pass rests on
+the 36 of 99 windows that its run drew: the via under its wider straps
+breaks rule M4.W.3 at 1,847 places a bank, which the top's run found
+(`runs/bank-07-pin-margin.rst`).
 
 The top level did not route at the RTL-freeze outline of 67,240 um2 in three
 floorplans (`runs/top-be-03-outline.rst`, `runs/top-be-04-spine-bands.rst`,
