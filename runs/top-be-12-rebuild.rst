@@ -265,9 +265,11 @@ Not done
   database; 20,024 markers after its first iteration), the second repair
   round and the last threshold round, and the stream and sign-off of the
   repaired layout.
-* The port budgets of the bank in its four placed contexts on this layout
-  (``make own_checks`` had not reached their result when this record was
-  written); ``doc/reports/`` and ``doc/integration.rst`` still describe
+* The port budgets at FF and in shift mode on this layout (``make
+  own_checks`` had read only func mode at SS when this record was written:
+  worst late margin -274.6 ps at ``u_bank1``, early -31.1 ps at
+  ``u_bank3``; top-be-10-eco-rounds read -225.3 ps at ``u_bank0``);
+  ``doc/reports/`` and ``doc/integration.rst`` still describe
   top-be-10-eco-rounds.
 * The fixes for the causes read here: the M4 to M5 via under the wider
   straps, the west clock gate's missing chain, the spine's leaves and the
