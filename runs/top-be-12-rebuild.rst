@@ -252,6 +252,18 @@ latest sink at SS (limit 595)         655.7 ps                671.2 ps
 hold buffers, bank / top              5.95% / 6.77%           5.72% / 6.67%
 ====================================  ======================  ======================
 
+The bank's port budgets in its four placed contexts, worst late and early
+margins (top-be-10-eco-rounds: late -225.3 ps at SS and -8.2 ps at FF in
+func mode, -991.0 and -629.1 ps in shift mode, early -9.3 ps)::
+
+    func SS    late -274.6 ps (u_bank1), -236.1 (u_bank0), -224.7 (u_bank3), -201.7 (u_bank2); early -31.1 ps (u_bank3)
+    func FF    late -22.9 ps (u_bank1), -0.4 (u_bank0); early -7.3 ps (u_bank3)
+    shift SS   late -957.7 ps (u_bank0); early -31.1 ps
+    shift FF   late -596.0 ps (u_bank3); early -7.3 ps
+
+The own checks ended at 04:48 with flat timing, the clock table and the
+port budgets failing, the other five passing.
+
 At FF the bank pins arrive at 229.8 to 235.0 ps (declared 245 ps), the
 latest sink at 457.2 ps, and the flat skew is 205.7 ps. Flat timing and the
 clock table fail, as the sign-off run's slack and port skew do. The bank pins now meet the declared latency in every instance; the
@@ -265,12 +277,8 @@ Not done
   database; 20,024 markers after its first iteration), the second repair
   round and the last threshold round, and the stream and sign-off of the
   repaired layout.
-* The port budgets at FF and in shift mode on this layout (``make
-  own_checks`` had read only func mode at SS when this record was written:
-  worst late margin -274.6 ps at ``u_bank1``, early -31.1 ps at
-  ``u_bank3``; top-be-10-eco-rounds read -225.3 ps at ``u_bank0``);
-  ``doc/reports/`` and ``doc/integration.rst`` still describe
-  top-be-10-eco-rounds.
+* ``make reports`` on this layout: ``doc/reports/`` and
+  ``doc/integration.rst`` still describe top-be-10-eco-rounds.
 * The fixes for the causes read here: the M4 to M5 via under the wider
   straps, the west clock gate's missing chain, the spine's leaves and the
   markers among the classify and patch registers.

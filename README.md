@@ -99,7 +99,7 @@ bank's timing views as well.
 | track use over the banks | under 75% | 59.4% over `u_bank1`, 52.3% over `u_bank2`, routed | `make crossing_tracks` on top-be-12-rebuild (threshold round) |
 | flat utilization | reported | 55.4% of the core | `make flat_utilization` on top-be-12-rebuild (threshold round) |
 | top routed slack, extracted | setup and hold met at SS and FF | setup -29.3 ps (SS) and hold -29.0 ps (FF) on the bank views after the threshold round, before the ECO stage's repair round (miss); top-be-10-eco-rounds read +17.0 and +4.6 ps after its three rounds | `runs/top-be-12-rebuild.rst` (`signoff run`) |
-| bank port budgets in the placed contexts | met at SS and FF | late misses down to -274.6 ps (`u_bank1`), early -31.1 ps (`u_bank3`) at SS in func mode (miss); FF and shift mode not read on this layout (top-be-10-eco-rounds: -225.3 ps SS, -8.2 ps FF, -991.0 ps in shift mode) | `make own_checks` on top-be-12-rebuild (threshold round) |
+| bank port budgets in the placed contexts | met at SS and FF | late misses down to -274.6 ps at SS and -22.9 ps at FF in func mode, -957.7 ps at SS and -596.0 ps at FF in shift mode, early -31.1 ps at SS (miss) | `make own_checks` on top-be-12-rebuild (threshold round) |
 | top IR drop | at most 2% (top share) | VDD 1.53%, VSS 1.44% (estimate) | `runs/top-be-12-rebuild.rst` (`signoff run`) |
 | scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-12-rebuild (threshold round) |
 
