@@ -31,13 +31,23 @@ $(eval $(call flow_stage,icache_bank,3_place,place.tcl,$(BANK_DIR)/2_pdn.odb,con
 # they come from the finished bank and its extracted wires; BANK_VIEW_SOURCE=3_place gives placed views
 # on estimated wires, without the bank's back end
 BANK_VIEW_SOURCE ?= 6_final
+# a view written again with the same content keeps its date, so that a bank change which leaves its abstract
+# and timing alone (such as a power via's shape) does not rebuild the top
+# usage: $(call keep_if_equal,NEW,TARGET)
+define keep_if_equal
+@if cmp -s $(1) $(2); then rm -f $(1); echo "$(2) unchanged"; else mv -f $(1) $(2); fi
+endef
 $(BANK_DIR)/abstract.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache_bank/setup.tcl flow/icache_bank/abstract.tcl)
 $(BANK_DIR)/icache_bank.lef: $(BANK_DIR)/abstract.sha $(BANK_DIR)/$(BANK_VIEW_SOURCE).odb
-	ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) $(FLOW_RUN) -log $(BANK_DIR)/abstract.log flow/icache_bank/abstract.tcl
+	@mkdir -p $(BANK_DIR)/views.new
+	VIEW_DIR=$(BANK_DIR)/views.new ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) $(FLOW_RUN) -log $(BANK_DIR)/abstract.log flow/icache_bank/abstract.tcl
+	$(call keep_if_equal,$(BANK_DIR)/views.new/icache_bank.lef,$@)
 
 $(BANK_DIR)/timing_model.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache_bank/setup.tcl flow/icache_bank/timing_model.tcl constraints/icache_bank.func.sdc)
 $(BANK_DIR)/icache_bank_%.lib: $(BANK_DIR)/timing_model.sha $(BANK_DIR)/$(BANK_VIEW_SOURCE).odb
-	CORNERS=$* ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) $(FLOW_RUN) -log $(BANK_DIR)/timing_model_$*.log flow/icache_bank/timing_model.tcl
+	@mkdir -p $(BANK_DIR)/views.new
+	VIEW_DIR=$(BANK_DIR)/views.new CORNERS=$* ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) $(FLOW_RUN) -log $(BANK_DIR)/timing_model_$*.log flow/icache_bank/timing_model.tcl
+	$(call keep_if_equal,$(BANK_DIR)/views.new/icache_bank_$*.lib,$@)
 
 # top level, with four bank abstracts
 # its placement repeats exactly only at one thread count

@@ -49,7 +49,7 @@ $(TOP_DIR)/5_eco3.spef $(TOP_DIR)/5_eco3.drc.rpt: $(TOP_DIR)/5_eco3.odb
 
 # fill, netlist and the streamed layout come from one session, with the bank's layout when it exists.
 # The layout is streamed from the last ECO round's database; TOP_FINISH_SOURCE=5_route takes the routed one.
-$(TOP_DIR)/6_final.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setup.tcl flow/icache/finish.tcl constraints/icache.func.sdc)
+$(TOP_DIR)/6_final.sha: FORCE ; $(call content_hash,$(FLOW_LIB) flow/icache/setup.tcl flow/icache/finish.tcl flow/lib/power_vias.tcl constraints/icache.func.sdc)
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.sha $(TOP_DIR)/$(TOP_FINISH_SOURCE).odb $(wildcard $(BANK_DIR)/6_final.gds)
 	FINISH_SOURCE=$(TOP_FINISH_SOURCE) $(FLOW_RUN) -log $(TOP_DIR)/6_final.log flow/icache/finish.tcl
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.gds

@@ -13,6 +13,10 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# power vias within the memories' supply bars
+source flow/lib/power_vias.tcl
+narrow_power_vias
+
 # database, DEF and netlist
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
