@@ -281,6 +281,15 @@ the figure.
      - 0
      - 0
      - 8,661 (IR 0.41%)
+   * - ``bank-08-power-vias``
+     - bank
+     - finish stage again on bank-07-pin-margin's routed layout, power vias on the memories' bars cut to 0.072 um; whole sign-off run passed and recorded, DRC also passed on two more draws of windows
+     - +18.7 extracted
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 8,661 (IR 0.41%)
    * - ``top-be-12-rebuild``
      - top
      - rebuilt on main from an empty build folder on bank-07-pin-margin, routed, threshold round, streamed and signed off whole (fail); the first repair round's route was stopped by the kernel and restarted
