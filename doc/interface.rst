@@ -328,6 +328,8 @@ An address phase is taken at an ``ahb_hclk`` edge with ``ahb_hsel``,
 domain, so every access crosses to it through a four-phase request and
 acknowledge handshake, and ``ahb_hreadyout`` is low for a few cycles of each
 access. Every access completes within 32 ``ahb_hclk`` cycles.
+``ahb_hrdata`` changes only at the edge that ends a waited access, and holds
+its value between accesses.
 
 An access is answered with the two-cycle ERROR response of AHB-Lite, and has
 no effect, in each of these cases:
@@ -579,6 +581,15 @@ address phase at the fourth ``ahb_hclk`` edge after ``ahb_hresetn`` rises, and
 the fabric must start no access earlier. After a fabric reset the first access
 may wait a few extra cycles for the cache side to finish the handshake of an
 access that the reset cut short.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high the reset synchronizers are bypassed, so each domain
+follows its reset port directly. ``clN_req_ready`` then rises at the 34th
+``clk`` edge after ``rst_n`` rises, and the slave serves an access whose
+address phase is taken at the second ``ahb_hclk`` edge after ``ahb_hresetn``
+rises.
 
 Requests that meet
 ------------------

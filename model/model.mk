@@ -92,7 +92,7 @@ model: $(foreach m,$(MODEL_CHECKS),$(MODEL_DIR)/$(m).pass) $(MODEL_FAULT_TARGETS
 # contract and is expected to fail, which sby counts as a pass. plru_clear takes as given what drained proves of
 # a command under the top's drain rule.
 PROOF_DIR := $(BUILD)/proofs
-PROOF_TASKS := line_read line_read_open write_step drained plru_clear
+PROOF_TASKS := line_read line_read_open write_step drained plru_clear four_valid
 
 .PHONY: proofs
 proofs:

@@ -261,6 +261,16 @@ module bank_invariants (
   end
 `endif
 
+`ifdef FOUR_VALID
+  // a miss of the set that reads four clean valid ways with none claimed, so the tree alone picks its victim
+  always_comb begin
+    if (started) begin
+      cover (focus_cleared && u_bank.s4_lookup && !u_bank.s4_hit && !u_bank.s4_match && u_bank.s4_set == focus
+             && u_bank.s4_invalid == 4'd0 && u_bank.s4_tag_error == 4'd0 && u_bank.claimed == 4'd0);
+    end
+  end
+`endif
+
   // the victim again, with every unwritten tree bit replaced by any value
   function automatic logic [1:0] lowest_way(input logic [2:0] ways);
     if (ways[0]) begin

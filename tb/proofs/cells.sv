@@ -1,6 +1,5 @@
-// the SRAMs' read data takes any value. The clock gate is taken as always open, since no register that the
-// line and write step properties depend on is behind one. With GATED the gate is an AND, which ungate.py turns
-// into an enable on the registers behind it.
+// the SRAMs' read data takes any value. The clock gate is an AND of clock and enable, which ungate.py turns into
+// an enable on the registers behind it.
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -31,9 +30,5 @@ module ICGx1_ASAP7_75t_L (
   input  logic ENA,
   input  logic SE
 );
-`ifdef GATED
   assign GCLK = CLK & ENA;
-`else
-  assign GCLK = CLK;
-`endif
 endmodule

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # the formal flow steps every register on one global clock, so a register behind a clock gate would load in
-# every cycle. With GATED, cells.sv makes the gate an AND of clk and its enable, and each $dff on such an AND is
+# every cycle. cells.sv makes the gate an AND of clk and its enable, and each $dff on such an AND is
 # moved to clk with the gate's enable as its own.
 
 import re

@@ -106,8 +106,8 @@ bank's timing views as well.
 ## Known gaps of the testbench
 
 The bank's figures are from `signoff run signoff/icache_bank.toml --only
-bench,mutants` at commit f39b50c (mutants 29 of 30, control 17 of 20), the
-top's from `signoff run signoff/icache.toml --only mutants` at the same
+bench,mutants` at commit cee8408 (mutants 29 of 30, control 17 of 20), the
+top's from `signoff run signoff/icache.toml --only bench,mutants` at the same
 commit, with the twelve runs of `designs/icache.json` (mutants 30 of 30,
 control 19 of 20). The sign-off command's draw starts the bank from reset
 with no contract on its ports, so these survivors stay in its count, each
@@ -115,17 +115,45 @@ settled otherwise:
 
 * Bank mutant 9 and controls 101 and 107 (the tag walk's pseudo-LRU clear)
   change only tree bits that no victim choice reads before a touch writes
-  them. `make proofs` proves it under the top's drain rule: task `drained`
+  them. Control 101 moves the clear of set 18 to cycles in which the walk
+  is idle with its set counter at 18, which never occur. `make proofs`
+  proves the property under the top's drain rule: task `drained`
   (k-induction) shows that a command finds the bank empty when the top
-  sends it only with every fetch returned and `bank_idle` high, and task
+  sends it only with every fetch returned and `bank_idle` high, task
   `plru_clear` (pdr) shows that a miss of any set picks the same victim
-  whatever the unwritten bits hold. The step from that property to the
-  three mutants is argued, not checked on their netlists, and no cover
-  trace shows the case of four valid ways being reached.
+  whatever the unwritten bits hold, and task `four_valid` covers a miss of
+  that set which reads four clean valid ways with none claimed, so that
+  the tree alone picks its victim (reached at step 64). The step from the
+  property to the three mutants is argued, not checked on their netlists.
 * Bank control 94 is proved unreachable under the bank's contract (`make
   proofs`, task `line_read`).
 * Top control 102 is proved equivalent (`make proofs`, task `write_step`):
   the write step is zero whenever no sequence runs.
+
+Bank mutant 1 and control 106 set the tag-written flag of tracker entries 2
+and 3 early, so the entry retires once its valid tag write is granted
+instead of after that write has passed E4. A lookup that reads the new tag
+and finds the injected data error then allocates a second entry, and the
+line is fetched twice. The parity sweeps with the line in entry 0 never use
+those entries. The sweeps of `+test=parity +seed=4` with the line in entries
+2 and 3 catch both, because none of their fetches then joins the entry after
+its tag write. Bank mutant 14 compares the answer at E3 with entry 0 instead
+of entry 1 in the retire rule, so entry 1 retires while its last answer is
+at E3. The entry 1 sweep of the same run puts a second lookup of the bad
+half in the slot right after that answer, four issue slots after the first
+lookup that joined with the data error, and catches the mutant by the
+line's second L2 request.
+
+Top mutant 28 drops a data-error join into waiter slot 3 of entry 3 in bank
+1, and top control 93 a data-error allocation into entry 2 of bank 0. The
+four-waiter joins of `+test=parity +seed=4` catch both as fetches that never
+return. Top control 108 lets a fill's write take the tag slot of a scrub in
+bank 3, which the scrub sweep of that run catches as a second L2 request for
+the clean line. Top control 98 loads `ahb_hrdata` at every `ahb_hclk` edge.
+At the edge that ends a read with OKAY it loads the same value, so a master
+that samples read data only there, as AHB-Lite allows, sees no difference.
+Every run catches it through the bench's rule that the read data holds
+between accesses, which the interface document states under Accesses.
 
 Top mutant 26 was listed as unreachable by the replay rule. It is reachable:
 when a line's entry retires while one lookup of the line is at E3 and another
@@ -135,18 +163,15 @@ builds that sequence in bank 0 and checks the spacing of the returns and the
 line's second L2 request, and catches the mutant. Top control 92, the load
 of the client of a return queue's sixth entry, is caught by
 `+test=return_queue +seed=11`. Top mutant 23, the test-mode path of the
-cache reset's synchronizer stuck at 0, is caught by `+test=resets +seed=7`,
-in which the fabric side then never sees the cache domain come up in test
-mode.
+cache reset's synchronizer stuck at 0, is caught by `+test=resets` (seeds 6
+and 7), in which the fabric side then never sees the cache domain come up in
+test mode.
 
 The proofs take the SRAMs' read data as free (`setundef -anyseq`, since
-`read_slang` drops the `anyseq` attribute), and tasks `drained` and
-`plru_clear` model each clock gate as an enable on the registers behind it.
-The older tasks `line_read` and `write_step` still pass with the free read
-data, but they still take the gates as always open, which lets every gated
-register load in every cycle, so what they prove holds for that model and
-has not been shown for the gated design. `drained` takes about five minutes
-of the ten that `make proofs` allows a task.
+`read_slang` drops the `anyseq` attribute), and every task models each clock
+gate as an enable on the registers behind it. `drained` takes about four
+minutes of the ten that `make proofs` allows a task, and `four_valid` about
+one.
 
 In `+test=return_queue` every client splits its fetches at random between
 bank 1 and the other four return sources, so that a head in bank 1 often
@@ -177,12 +202,6 @@ These parts are still not tested:
   over an access's crossing.
 * A cache reset falls between the two beats of a fill at one point only.
 * Scan shift is checked by `make scan_shift`, not the bench.
-* The bench checks three rules that the interface document does not state.
-  `ahb_hrdata` changes only at the edge that ends a waited access. In test
-  mode, client ready rises at the 34th `clk` edge after `rst_n` rises, and
-  the slave serves an access at the second `ahb_hclk` edge after
-  `ahb_hresetn` rises. The last two follow from the specification's rule
-  that in test mode the resets follow the reset ports.
 
 ## Layout of the repository
 
@@ -226,6 +245,7 @@ sign-off checks of both levels. It ends with a line `N passed, N failed`.
 | `make handoff` | the hand-off views of both levels in `build/handoff`, each read back in the tool that uses it (`make handoff_cases` sees each read-back fail on a bad input) |
 | `make reports RUN=NAME COMMIT=HASH` | the delivered clock table and port-budget report in `doc/reports/` |
 | `make proofs` | the bank invariant proofs that settle mutants no test reaches (sby) |
+| `make bench TEST=NAME SEED=N` | one run of the testbench in Verilator, failing unless it ends in BENCH PASS |
 | `make own_checks` | the project's own checks: reset simulation, scan shift, flat utilization, Vt mix, crossing tracks, flat timing, clock table, the bank's port budgets in its four placed contexts |
 | `make signoff` | every level to GDS, then the sign-off command at both levels and the own checks; it fails until every item of the pending lists is closed |
 | `make model` | the Murphi models (outside CI, about 8 minutes) |
