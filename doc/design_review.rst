@@ -119,13 +119,15 @@ Review of the plan
        a 7 um band along each long edge. The specification keeps a track
        budget for each crossing under 75%.
      - The top's global route without overflow and its congestion map, in
-       ``make signoff``. On the routed strip of runs/top-be-10-eco-rounds.rst
-       the top's wires use 59.4% of the tracks over ``u_bank1`` and 52.9%
-       over ``u_bank2`` (``make crossing_tracks``). Its global route, that of
-       runs/top-be-07-long-wires.rst, leaves 33 overflows after placement
-       and 48 congested cells after repair, 41 of them in the north band
-       over the inner banks. The row stays open on those cells and on the 2
-       router markers left after the ECO rounds
+       ``make signoff``. On the routed strip of
+       runs/top-be-13-repair-round.rst the top's wires use 59.4% of the
+       tracks over ``u_bank1`` and 52.3% over ``u_bank2`` (``make
+       crossing_tracks``). Its global route, that of
+       runs/top-be-12-rebuild.rst, leaves 25 overflows after placement and
+       50 congested cells after repair, in the north band over the inner
+       banks, and the first ECO repair round's route took a request net into
+       ``u_bank1`` round that band (setup -200.2 ps). The row stays open on
+       those cells; one router marker is left after that round
    * - 11
      - Port registers on both sides of each partition crossing push the
        return to E9 and the client's sample to E10.
@@ -152,10 +154,11 @@ Review of the plan
        clock table reports both.
      - The clock table at SS and FF for all four instances, in
        ``make signoff`` (doc/reports/clock_table.rst). On the routed strip
-       of runs/top-be-10-eco-rounds.rst the bank pins arrive at 339.4 to
-       355.3 ps at SS and 247.3 to 262.8 ps at FF against the declared 320
-       and 245 ps, so ``u_bank1`` misses the 25 ps match by 10.3 ps at SS
-       (within it in all four instances on top-be-06-wide-spine)
+       of runs/top-be-13-repair-round.rst the bank pins arrive at 312.6 to
+       319.5 ps at SS and 229.7 to 234.8 ps at FF against the declared 320
+       and 245 ps, within the 25 ps match in all four instances at both
+       corners (``u_bank1`` missed it by 10.3 ps at SS on
+       top-be-10-eco-rounds)
 
 Second review
 -------------
@@ -219,10 +222,12 @@ Second review
      - Both SDCs apply the port delays against ``at_mean_arrival``, and the
        integration notes state the requirement. Port-register skew in the
        sign-off timing at SS and FF, and the bank's budgets in its four
-       placed contexts (``make port_budgets``, doc/reports/port_budgets.rst),
-       on the routed strip of runs/top-be-10-eco-rounds.rst, where
-       port-register skew is met at every corner and the bank's late
-       budgets miss by up to 225.3 ps at SS in functional mode
+       placed contexts (``make port_budgets``, doc/reports/port_budgets.rst).
+       On the routed strip of runs/top-be-13-repair-round.rst the port
+       reference stands 213 to 215 ps after each bank's clock pin, the
+       port-register skew is 98.6 ps at SS against 47.05 ps, and the bank's
+       late budgets miss by up to 445.5 ps at SS in functional mode, so this
+       row is open
    * - S5
      - The top's IR-drop check sees only the top's own cells and its three
        SRAMs (21 mW). Each bank draws its 20 mW of SRAMs and its logic
@@ -235,15 +240,13 @@ Second review
        block, so the top's configuration names no figure for the bank.
      - The top's static IR drop with the bank loads, in ``make signoff``.
        With the bump feed points on the M9 straps, both rails are computed
-       on the routed strip with every bank's load: VDD 2.18% and VSS 2.17%
-       against the top's 2% (runs/top-be-10-eco-rounds.rst; 2.17% on each
-       rail on top-be-08-routed-eco and top-be-07-long-wires, 3.29% and
-       2.77% on top-be-06-wide-spine, 7.94% and 9.56% on the first grid of
-       top-be-03-outline), so this row is open. The VDD peak lies at the
-       top's cells beside ``u_bank1``'s north-east corner and the VSS peak at
-       the overlay SRAM ``g_sram[0]``. Spreading each bump's feed points over
-       its pad read 2.05% and 2.13% on top-be-08-routed-eco, so the drop
-       lies in the mesh
+       on the routed strip with every bank's load. On
+       runs/top-be-13-repair-round.rst VDD drops 1.89% and VSS 1.61%
+       against the top's 2%, with the 0.216 um M5 straps and 2 um M8 rows
+       of top-be-12-rebuild (1.53% and 1.44% there; 2.18% and 2.17% on
+       top-be-10-eco-rounds, 7.94% and 9.56% on the first grid of
+       top-be-03-outline). The VDD peak lies at a repair buffer beside
+       ``u_bank1``'s north-east corner. Closed by that run
 
 Faults found by the protocol models
 -----------------------------------
@@ -381,9 +384,9 @@ a review by anyone outside the design work.
      - The clock table of the routed strip (``make clock_table``), and the
        top's clock stage, which tunes the bank latency to the declaration.
        The declaration is now 320 ps at SS and 245 ps at FF, the tree's own
-       latency on wires estimated as M7. On the routed strip of
-       runs/top-be-06-wide-spine.rst the bank pins met it within 25 ps in
-       all four instances at both corners; on that of
-       runs/top-be-10-eco-rounds.rst ``u_bank1`` misses by 10.3 ps at SS and
-       the top's leaves reach 655.7 ps at SS, 60.7 ps over the limit, so
-       this row is open
+       latency on wires estimated as M7, with the clock stage's targets
+       less the offsets read on extracted wires. On the routed strip of
+       runs/top-be-13-repair-round.rst the bank pins meet it within 25 ps in
+       all four instances at both corners (312.6 to 319.5 ps at SS), but the
+       top's leaves reach 669.1 ps at SS, 74.1 ps over the limit, so this
+       row is open

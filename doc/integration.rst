@@ -168,20 +168,13 @@ must meet it within 25 ps in all four instances at each corner. The bank's
 own constraints count its port budgets from the mean clock arrival at its
 registers, 212 ps after its pin at SS and 129 ps at FF (bank-05-outline, estimates on
 the abstract SRAM views), so a change of the declaration leaves the hardened
-bank as it is. The declaration follows the routed tree of top-be-03-outline,
-which reached the bank pins at 312 to 322 ps at SS and 237 to 247 ps at FF
-against the 275 and 200 ps declared then. The routed tree of
-top-be-04-spine-bands reached them at 252.5 to 274.5 ps at SS and 184.3 to
-203.4 ps at FF, because its trunk ran on M6 and M7 over the banks and the
-tree had been tuned on an estimate fitted to the older grid. The flow now
-estimates the trunk as M7, and the routed tree of top-be-06-wide-spine
-reached the bank pins at 325.1 to 336.1 ps at SS and 233.4 to 243.6 ps at FF,
-within 25 ps of the declaration in all four instances. That of
-top-be-07-long-wires, whose global route was more congested, reached them at
-339.1 to 350.5 ps at SS and 247.0 to 258.0 ps at FF, and after its ECO stage
-(top-be-08-routed-eco) at 339.4 to 354.9 ps and 247.3 to 262.5 ps, and after
-the ECO rounds (top-be-10-eco-rounds) at 339.4 to 355.3 ps and 247.3 to 262.8
-ps, so ``u_bank1`` misses by 10.3 ps at SS.
+bank as it is. The declaration follows the routed tree of top-be-03-outline.
+The top's clock stage tunes a chain at the tree's root to it, on wires
+estimated as M7 and less the offset read on the extracted wires of
+top-be-10-eco-rounds. The routed strip of top-be-13-repair-round reaches the
+bank pins at 312.6 to 319.5 ps at SS and 229.7 to 234.8 ps at FF, within the
+25 ps match in all four instances (top-be-10-eco-rounds: 339.4 to 355.3 ps
+at SS, ``u_bank1`` outside it).
 
 Arrival at the ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -201,46 +194,49 @@ period, not from the strip's.
      - SS
      - FF
      - Limit
-   * - Mean arrival at the strip's flip-flops, which the cores and the L2
-       must match
-     - 537.9 ps
-     - 360.9 ps
+   * - Mean arrival at the strip's port registers, which the cores and
+       the L2 must match
+     - 529.6 ps
+     - 339.0 ps
      - within 25 ps
    * - Arrival over the top's flip-flops and SRAMs
-     - 510.2 to 655.7 ps
-     - 301.1 to 431.9 ps
+     - 413.5 to 669.1 ps
+     - 251.6 to 455.5 ps
      - at most 595 ps
    * - Arrival over the banks' flip-flops and SRAMs
-     - 552.6 to 622.1 ps
-     - 378.1 to 425.6 ps
+     - 512.9 to 567.7 ps
+     - 351.7 to 393.6 ps
      - at most 595 ps
    * - Skew over every flip-flop and SRAM pin of both levels
-     - 145.5 ps
-     - 130.8 ps
+     - 255.6 ps
+     - 204.0 ps
      - at most 100 ps
    * - Arrival at the four banks' clock pins
-     - 339.4 to 355.3 ps
-     - 247.3 to 262.8 ps
+     - 312.6 to 319.5 ps
+     - 229.7 to 234.8 ps
      - within 25 ps of the declaration
    * - Declared bank latency
      - 320 ps
      - 245 ps
      -
 
-The arrivals are those of the routed strip of top-be-10-eco-rounds, on its
+The arrivals are those of the routed strip of top-be-13-repair-round, on its
 sign-off extraction (``make reports``, doc/reports/clock_table.rst and
-doc/reports/port_budgets.rst). ``u_bank1``'s pin misses the declaration by
-10.3 ps beyond the match at SS, the top's latest leaves and the banks' latest
-flip-flops pass 595 ps at SS, and the skew over both levels is 145.5 ps, so these figures
-will move when the tree is rebuilt. The SRAM timing under them is the abstract
-views', and the figures are estimates.
+doc/reports/port_budgets.rst); the mean arrival at the port registers is the
+sign-off run's (407.6 ps at TT). The bank pins meet the declaration, but the
+top's latest leaves pass 595 ps by 74.1 ps at SS and the skew over both
+levels is 255.6 ps, so these figures will move when the top's tree is
+rebuilt. Early lie the registers below the west clock gate of the register
+block's held-write stage, late the spine's leaves. The SRAM timing under
+them is the abstract views', and the figures are estimates.
 
 The bank's port budgets, checked in each of its four placed contexts on the
-same layout, miss in every session: the worst late margin is -225.3 ps at SS
-(``u_bank0``) and -8.2 ps at FF (``u_bank3``) in functional mode, and
--991.0 ps at SS and -629.1 ps at FF in shift mode (``rst_n`` and the scan
-ports), and the worst early margin is -9.3 ps (both modes at FF). The report gives each bank and
-port group.
+same layout, miss in every session: the worst late margin is -445.5 ps at SS
+and -191.1 ps at FF in functional mode (``u_bank1``, on a request net that
+the first ECO repair round's route took round the congested north band),
+and -947.0 ps at SS and -594.0 ps at FF in shift mode (``rst_n`` and the
+scan ports), and the worst early margin is -31.2 ps at SS and -7.4 ps at FF
+(``u_bank3``). The report gives each bank and port group.
 
 The AHB budgets count in the same way from the mean arrival of ``ahb_hclk`` at
 the fabric-domain registers. On the routed layout of the previous outline
@@ -499,23 +495,24 @@ are estimates.
      - bank-05-outline
    * - Top level
      - 21 mW
-     - 21.0 mW
-     - 51.0 mW
-     - top-be-02-first-route
+     - 24.9 mW
+     - 54.9 mW
+     - top-be-13-repair-round
    * - Strip
      - 101 mW
-     - 43.7 mW
-     - 226.3 mW
-     - top-be-02-first-route
+     - 47.3 mW
+     - 230.1 mW
+     - top-be-13-repair-round
 
 The power is that of the sustained bank-disjoint hit workload of the
 testbench (``+test=workload``) at TT in functional mode, with activity from a
 simulation without cell delays. The sign-off power adds each SRAM's assumed
 figure to the energy that the kit's typical Liberty gives the same SRAM for
 the workload's accesses, 18.2 mW over a bank's six SRAMs and 9.0 mW over the
-top's three. The strip's figure was measured on the previous outline and counts
-each bank at 43.8 mW, the sign-off power of bank-04-eco-rounds (5.7 mW of it
-cells and clock). It is about 320 mA at 0.7 V.
+top's three. The strip's figure is the top's sign-off power on
+top-be-13-repair-round, which counts each bank at the 43.8 mW of its own
+sign-off run; the top's cells and clock are that figure less the four banks
+and the top's SRAMs. It is about 330 mA at 0.7 V.
 
 Bump feed points
 ~~~~~~~~~~~~~~~~
@@ -564,11 +561,11 @@ drops add.
    * - Each bank
      - 1% (7 mV)
      - The bank's M5 supply pins
-     - VDD 0.61% (4.25 mV), VSS 0.57% (4.0 mV), bank-05-outline
+     - VDD 0.41%, VSS 0.40%, bank-08-power-vias
    * - Top level
      - 2% (14 mV)
      - The bump feed points to the bank pins and the top's cells
-     - VDD 2.18% (15.3 mV), VSS 2.17% (15.2 mV), top-be-10-eco-rounds
+     - VDD 1.89% (13.2 mV), VSS 1.61% (11.3 mV), top-be-13-repair-round
 
 The top's analysis draws each bank's sign-off power at the bank's supply pins,
 so the current of the whole strip passes through the top's mesh in it. On the
@@ -586,9 +583,11 @@ round (top-be-08-routed-eco). After the third round (top-be-10-eco-rounds),
 whose threshold swaps added leakage, VDD read 2.18% at the top's cells beside
 ``u_bank1``'s north-east corner (224.4, 102.9 um). With each bump's feed
 points spread over its 16 um pad, the drop of top-be-08-routed-eco read
-2.05% and 2.13%, so the drop lies in the mesh between the bumps rather than
-at the feed points. The top's share is still missed; it needs a denser mesh
-or bump grid.
+2.05% and 2.13%, so the drop lay in the mesh between the bumps rather than
+at the feed points. With M5 straps of 0.216 um at both levels and M8 rows of
+2 um (top-be-12-rebuild) the top's drop is 1.53% and 1.44%, and 1.89% and
+1.61% after the first ECO repair round (top-be-13-repair-round), within the
+top's 2% share; its VDD peak stays beside ``u_bank1``'s north-east corner.
 
 Hand-off views
 --------------
@@ -748,11 +747,11 @@ The views are written next to each level's stage files. ``TOP_VIEW_DIR`` and
 Limits
 ------
 
-The bank is signed off at its current outline (bank-05-outline): its whole
-sign-off run passes. The top level is not signed off. It is routed at an
-outline of 69,991 um\ :sup:`2`, over the 67,240 um\ :sup:`2` goal, and its
-whole sign-off run stays open on the limits below (top-be-10-eco-rounds).
-All figures rest on the abstract SRAM views.
+The bank is signed off at its current outline (bank-08-power-vias): its
+whole sign-off run and its release run pass. The top level is not signed
+off. It is routed at an outline of 69,991 um\ :sup:`2`, over the
+67,240 um\ :sup:`2` goal, and its whole sign-off run stays open on the
+limits below (top-be-13-repair-round). All figures rest on the abstract SRAM views.
 
 .. list-table::
    :header-rows: 1
@@ -763,44 +762,44 @@ All figures rest on the abstract SRAM views.
      - Run
    * - Die area
      - 69,991 um\ :sup:`2` against the goal of 67,240 um\ :sup:`2`
-     - top-be-10-eco-rounds
+     - top-be-13-repair-round
    * - Timing
-     - Met: setup +17.0 ps at SS and hold +4.6 ps at FF on the bank views,
-       flat with the routed banks setup +2.3 ps at SS and hold +4.8 ps at
-       FF, in both modes. The flat margin is smallest on the request path
-       from the classify registers into ``u_bank0``, through a hold buffer
-       inside the bank
-     - top-be-10-eco-rounds
+     - Setup -200.2 ps at SS on one endpoint, a request into ``u_bank1``
+       whose net the first ECO repair round's route took round the
+       congested north band, and met at TT and FF; hold -17.2 ps at FF on
+       two shift paths. Flat with the routed banks, setup -256.4 ps at SS
+       and hold -17.2 ps at FF
+     - top-be-13-repair-round
    * - Clock insertion and skew
-     - Latest arrival 655.7 ps at SS against 595 ps; skew 145.5 ps at SS and
-       130.8 ps at FF over all flip-flops and SRAM pins of both levels,
-       against 100 ps. ``u_bank1``'s pin misses the declared latency by
-       10.3 ps beyond the 25 ps match at SS
-     - top-be-10-eco-rounds
+     - Latest arrival 669.1 ps at SS against 595 ps; skew 255.6 ps at SS and
+       204.0 ps at FF over all flip-flops and SRAM pins of both levels,
+       against 100 ps. The bank pins meet the declared latency in all four
+       instances. Port-register skew 98.6 ps at SS against 47.05 ps
+     - top-be-13-repair-round
    * - Clock slew
-     - 90.0 ps against 60 ps at TT on 3 clock pins, worst at
-       ``u_regs.g_patch[0].client[1]_reg``. Port-register skew is met
-     - top-be-10-eco-rounds
+     - 53.5 ps at TT against 60 ps, met
+     - top-be-13-repair-round
    * - Signal slew
-     - Over 320 ps on 76 pins at SS, worst 0.44 ns, on 7 nets routed round
-       the spine's congestion
-     - top-be-10-eco-rounds
+     - Over 320 ps on 68 pins at SS, worst 0.75 ns at the scan-enable pins
+       of the patch comparators' cloned clock gates
+     - top-be-13-repair-round
    * - Routing
-     - 2 router markers after the ECO rounds, both spacing markers. DRC (in
-       the windows that the sign-off command draws) and LVS pass
-     - top-be-10-eco-rounds
+     - 1 router marker, beside a supply via stack in the spine. DRC (in the
+       windows that the sign-off command draws) and LVS pass
+     - top-be-13-repair-round
    * - Congestion
-     - 33 global-route overflows after placement and 48 congested cells
-       after repair at global route, most in the north band over ``u_bank1``
-     - top-be-07-long-wires
+     - 25 global-route overflows after placement and 50 congested cells
+       after repair at global route, most in the north band over the inner
+       banks
+     - top-be-12-rebuild
    * - ECO stage
-     - Two rounds of repair and route and a round of threshold swaps. A
-       round that split the loads of slow nets made timing worse, since the
-       router took the new nets round the congestion
-     - top-be-10-eco-rounds
+     - A threshold round, one round of repair and route, and a second
+       threshold round. The repair round's route took a net through the
+       congested band, which the threshold round cannot mend
+     - top-be-13-repair-round
    * - Top IR drop
-     - VDD 2.18% and VSS 2.17% against 2%
-     - top-be-10-eco-rounds
+     - VDD 1.89% and VSS 1.61% against 2%, met
+     - top-be-13-repair-round
    * - Hit latency
      - 8 cycles, equal to the cores' bound, with no spare stage
      - ``+test=workload``
@@ -809,6 +808,7 @@ All figures rest on the abstract SRAM views.
        sign-off draw, which runs the bank without its contract. Control 94
        is proved unreachable under the bank's contract, and the other three
        rest on a proof of the victim choice under the top's drain rule and
-       an argument from it to their netlists. Every top mutant and 19 of the 20 top control mutants are
-       caught, and control mutant 102 is proved equivalent
-     - ``make proofs``, mutant runs at commit f39b50c
+       an argument from it to their netlists. Every top mutant and 19 of
+       the 20 top control mutants are caught, and control mutant 102 is
+       proved equivalent
+     - ``make proofs``, mutant runs at commit cee8408

@@ -11,50 +11,44 @@ AHB-Lite slave and the invalidation sequencer. The strip has 27 SRAMs.
 ![routed strip](doc/pictures/icache_route.png)
 
 The design is **not signed off**. The bank partition is signed off at its
-outline of 100.872 x 85.860 um: its whole sign-off run reads SIGNOFF PASS,
-and its figures are recorded in `runs/signoff.csv` (`runs/bank-07-pin-margin.rst`,
-built on the main branch from an empty build folder with 0.216 um M5
-straps: setup +18.7 ps, hold +6.1 ps, IR drop 0.41%). Its DRC pass rests on
-the 36 of 99 windows that its run drew: the via under its wider straps
-breaks rule M4.W.3 at 1,847 places a bank, which the top's run found
-(`runs/bank-07-pin-margin.rst`).
+outline of 100.872 x 85.860 um: its whole sign-off run reads SIGNOFF PASS
+and its figures are recorded in `runs/signoff.csv`, and its release run
+passes the release bars (`runs/bank-08-power-vias.rst`, `runs/release-1.0.rst`:
+setup +18.7 ps, hold +6.1 ps, IR drop 0.41%). Its memories' power vias now
+sit inside their 0.096 um supply bars, which removed the M4.W.3 class that
+the earlier layouts carried.
 
 The top level did not route at the RTL-freeze outline of 67,240 um2 in three
 floorplans (`runs/top-be-03-outline.rst`, `runs/top-be-04-spine-bands.rst`,
 `runs/top-be-05-centre-spread.rst`). The die is 605.664 x 115.560 um
 (69,991 um2, 4.1% over that goal), with the added width in the spine.
 
-The flow on the main branch is now that of `runs/top-be-12-rebuild.rst`,
-which rebuilt both levels from synthesis in an empty build folder: M5
-supply straps of 0.216 um in the bank and at the top and 2 um M8 rows, the
-overlay SRAMs a row apart, pins 0.084 um clear of the straps, clock targets
-corrected by the offsets read on the extracted wires of top-be-10-eco-rounds,
-resistance-aware global routes, and a threshold-swap round ahead of the ECO
-stage's repair rounds. The strip is routed (81 router markers, all but two
-among the spine's classify and patch registers). Its layout after the
-threshold round, streamed and signed off whole (the picture above), passes
-the top's IR drop for the first time (1.53% VDD, 1.44% VSS against 2%) and
-the clock slew (53.3 ps at TT against 60), and reads SIGNOFF FAIL: setup
--29.3 ps at SS and hold -29.0 ps at FF, which the ECO stage's repair round
-mends and whose route had not finished; 1,093 DRC markers of one rule
-(M4.W.3) at pdngen's vias under the wider straps; 13 shorts at the router
-markers; port-register skew 98.7 ps against 47.05; signal slew on 331 pins;
-the die-area goal. Every failed and open item stands in `signoff/pending`
-with its figure and cause.
+The present top layout is that of `runs/top-be-13-repair-round.rst` (the
+picture above): the strip of top-be-12-rebuild after the ECO stage's first
+repair round and a threshold round, streamed with the narrowed power vias.
+Its whole sign-off run passes DRC in the windows drawn, LVS (no short, no
+open), IR drop (1.89% VDD, 1.61% VSS against the top's 2%), clock slew
+(53.5 ps against 60) and 18 other checks, and stays open on these items,
+each listed in `signoff/pending` with its figure and cause:
 
-The previous layout, top-be-10-eco-rounds (`runs/top-be-10-eco-rounds.rst`),
-built by the flow before this rebuild, passed setup (+17.0 ps) and hold
-(+4.6 ps), DRC in the windows drawn and LVS, and stayed open on 2 router
-markers, slew on 76 pins, clock slew on 3, IR drop 2.18% and the clock
-table. Its databases are gone with the machine that built them; its records
-stay in `runs/`.
+* setup -200.2 ps at SS on one endpoint, a request into `u_bank1` whose
+  net the repair round's route took round the congested north band (setup
+  passes at TT and FF), and hold -17.2 ps at FF on two shift paths;
+* one router marker beside a supply via stack in the spine;
+* port-register skew 98.6 ps against 47.05 ps, from two groups of the
+  top's clock tree that the clock stage's estimate misplaced;
+* slew over 320 ps on 68 pins;
+* the die-area goal, and the record row that only a passing run writes.
 
-Release 1.0 was cut from the layouts of top-be-03-outline and
-bank-05-outline (`runs/release-1.0.rst`): the bank's release run of the
-sign-off command passes and the top's fails. `make handoff` builds the views
-of both levels from the present layouts, and `doc/integration.rst` states what
-chip integration must provide and every known limit. A `make signoff` from a
-fresh clone has not been run.
+The project's own checks on that layout pass reset simulation, scan shift,
+utilization, Vt mix and track use, and fail flat timing, the clock table
+and the bank's port budgets (see the table below). A second repair round
+on this layout was prepared and its route had not finished when this was
+written.
+
+`make handoff` builds the views of both levels from the present layouts,
+and `doc/integration.rst` states what chip integration must provide and
+every known limit. A `make signoff` from a fresh clone has not been run.
 
 ## RTL freeze
 
@@ -77,31 +71,32 @@ bank's timing views as well.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, top sign-off of top-be-10-eco-rounds |
+| hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, top sign-off of top-be-13-repair-round |
 | hit latency, port to port | at most 8 cycles | 8 cycles | bench `+test=workload` |
 | line-SRAM server rate, one client | one fetch per cycle | 1.00 return per cycle | bench `+test=server` |
 | bank cells | about 22,000, at most 44,000 | 16,301 synthesized (`RQ_DEPTH` 6) | `make synth`, commit af4d383 |
 | top cells | about 18,000, at most 36,000 | 34,473 synthesized | `make synth`, commit 4c76c8f |
-| die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-12-rebuild |
-| SLVT share | at most 25% of cells | 8.0% at the top, 6.6% in the bank, 7.2% of the strip's 133,916 cells | `make vt_mix` on top-be-12-rebuild (threshold round) |
+| die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-13-repair-round |
+| SLVT share | at most 25% of cells | 8.1% at the top, 6.6% in the bank, 7.3% of the strip's 134,430 cells | `make vt_mix` on top-be-13-repair-round |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches at the top | `signoff run --only coverage`, commit fc19f1d |
-| mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 85%, top 100% and 95% | `signoff run --only mutants` at commit f39b50c |
+| mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 85%, top 100% and 95% | `signoff run --only bench,mutants` at commit cee8408 |
 | bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
 | top setup slack, placed | no worse than -47 ps | +6.5 ps placed, -43.4 ps on global-route wires after repair | `runs/top-be-12-rebuild.rst` |
-| top global-route overflow | none | 25 after placement, 50 congested cells after repair at global route (miss); 81 router markers after detailed route (miss) | `runs/top-be-12-rebuild.rst` |
-| bank routed slack, extracted | setup and hold met at SS and FF | setup +18.7 ps (SS), hold +6.1 ps | `runs/bank-07-pin-margin.rst`, `signoff run` (SIGNOFF PASS) |
+| top global-route overflow | none | 25 after placement, 50 congested cells after repair at global route (miss); 81 router markers after detailed route, 1 after the ECO stage's first repair round (miss) | `runs/top-be-12-rebuild.rst`, `runs/top-be-13-repair-round.rst` |
+| bank routed slack, extracted | setup and hold met at SS and FF | setup +18.7 ps (SS), hold +6.1 ps | `runs/bank-08-power-vias.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | within the clock budget of the specification | 170.3 to 222.8 ps at SS from the bank's pin (52.5 ps), its SS view | `runs/bank-07-pin-margin.rst` |
-| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 312.7 to 319.7 ps SS, 229.8 to 235.0 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-12-rebuild (threshold round) |
-| insertion delay, every flop and SRAM pin | at most 595 ps | 671.2 ps at SS (miss), 457.2 ps at FF; skew 257.6 ps SS, 205.7 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-12-rebuild (threshold round) |
-| hold buffers | under 10% of cell area | bank 5.72%, top 6.67% | `make clock_table_SS` on top-be-12-rebuild (threshold round) |
-| bank IR drop | at most 1% (bank share) | 0.41% VDD, 0.40% VSS (estimate) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
-| bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-07-pin-margin.rst` (`signoff run`) |
-| track use over the banks | under 75% | 59.4% over `u_bank1`, 52.3% over `u_bank2`, routed | `make crossing_tracks` on top-be-12-rebuild (threshold round) |
-| flat utilization | reported | 55.4% of the core | `make flat_utilization` on top-be-12-rebuild (threshold round) |
-| top routed slack, extracted | setup and hold met at SS and FF | setup -29.3 ps (SS) and hold -29.0 ps (FF) on the bank views after the threshold round, before the ECO stage's repair round (miss); top-be-10-eco-rounds read +17.0 and +4.6 ps after its three rounds | `runs/top-be-12-rebuild.rst` (`signoff run`) |
-| bank port budgets in the placed contexts | met at SS and FF | late misses down to -274.6 ps at SS and -22.9 ps at FF in func mode, -957.7 ps at SS and -596.0 ps at FF in shift mode, early -31.1 ps at SS (miss) | `make own_checks` on top-be-12-rebuild (threshold round) |
-| top IR drop | at most 2% (top share) | VDD 1.53%, VSS 1.44% (estimate) | `runs/top-be-12-rebuild.rst` (`signoff run`) |
-| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-12-rebuild (threshold round) |
+| declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 312.6 to 319.5 ps SS, 229.7 to 234.8 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-13-repair-round |
+| insertion delay, every flop and SRAM pin | at most 595 ps | 669.1 ps at SS (miss), 455.5 ps at FF; skew 255.6 ps SS, 204.0 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-13-repair-round |
+| hold buffers | under 10% of cell area | bank 5.72%, top 7.02% | `make clock_table_SS` on top-be-13-repair-round |
+| bank IR drop | at most 1% (bank share) | 0.41% VDD, 0.40% VSS (estimate) | `runs/bank-08-power-vias.rst` (`signoff run`) |
+| bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-08-power-vias.rst` (`signoff run`) |
+| track use over the banks | under 75% | 59.4% over `u_bank1`, 52.3% over `u_bank2`, routed | `make crossing_tracks` on top-be-13-repair-round |
+| flat utilization | reported | 55.4% of the core | `make flat_utilization` on top-be-13-repair-round |
+| top routed slack, extracted | setup and hold met at SS and FF | setup -200.2 ps at SS on 1 endpoint (+19.4 ps TT, +138.5 ps FF), hold -17.2 ps at FF on 2 (miss), on the bank views | `runs/top-be-13-repair-round.rst` (`signoff run`) |
+| flat timing across both levels | met in both modes at SS and FF | func setup -256.4 ps at SS, hold -12.0 ps at SS and -17.2 ps at FF in both modes (miss) | `make flat_timing` on top-be-13-repair-round |
+| bank port budgets in the placed contexts | met at SS and FF | late misses down to -445.5 ps at SS and -191.1 ps at FF in func mode (u_bank1), -947.0 ps at SS and -594.0 ps at FF in shift mode, early -31.2 ps at SS (miss) | `make reports` on top-be-13-repair-round |
+| top IR drop | at most 2% (top share) | VDD 1.89%, VSS 1.61% (estimate) | `runs/top-be-13-repair-round.rst` (`signoff run`) |
+| scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-13-repair-round |
 
 ## Known gaps of the testbench
 
