@@ -299,3 +299,12 @@ the figure.
      - 25 after placement, 50 congested cells, 81 router markers
      - 1,099 in the 147 windows drawn
      - 69,991 die, IR 1.53%
+   * - ``top-be-13-repair-round``
+     - top
+     - first ECO repair round routed on top-be-12-rebuild's repair database, threshold round, streamed with narrowed power vias and signed off whole (open items and the DRC and LVS rows to remove)
+     - -200.2 extracted (-245.2 before the threshold round)
+     - -0.20
+     - -17.2 (FF)
+     - 1 router marker
+     - 0 in the 147 windows drawn
+     - 69,991 die, IR 1.89%
