@@ -235,7 +235,7 @@ sign-off checks of both levels. It ends with a line `N passed, N failed`.
 | `make check_floorplan` | floorplan and scan targets of both placed levels |
 | `make cts_bank`, `make route_bank`, `make gds_bank` | the bank's clock tree, routing with its ECO stage, and GDS |
 | `make bank_views` | the bank's abstract and SS, TT and FF timing views from its final layout (`BANK_VIEW_SOURCE=3_place` gives placed views) |
-| `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, global and detailed routing (`ROUTE_ITERATIONS`, 15) with its ECO rounds (`5_eco` and `5_eco2` repair and route again, `ECO_ROUTE_ITERATIONS`, 20; `5_eco3` swaps threshold flavours only, `ECO_VT_SETUP_MARGIN`, 25 ps), and GDS from the last round's database with the bank's layout merged in |
+| `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, global and detailed routing (`ROUTE_ITERATIONS`, 15) with its ECO rounds (`5_vt` swaps threshold flavours, `5_eco` repairs and routes again, `ECO_ROUTE_ITERATIONS`, 20, and `5_eco3` swaps flavours once more, `ECO_VT_SETUP_MARGIN`, 25 ps; `TOP_VT_SOURCE=5_eco2` adds a second repair round), and GDS from the last round's database with the bank's layout merged in |
 | `make final_pictures` | pictures of both final layouts |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, each read back in the tool that uses it (`make handoff_cases` sees each read-back fail on a bad input) |
 | `make reports RUN=NAME COMMIT=HASH` | the delivered clock table and port-budget report in `doc/reports/` |
