@@ -43,5 +43,19 @@ Hand-off
 --------
 
 ``make handoff`` built the views
-of both layouts into ``build/handoff`` and read each back; its result is
-given below.
+of both layouts into ``build/handoff`` (about 35 minutes beside the second
+repair round's route) and read each back::
+
+    27 checksums match
+    LEF build/handoff/icache_bank/icache_bank.lef: block icache_bank, 100.872 x 85.860 um, 765 pins
+    LEF build/handoff/icache/icache.lef: block icache, 605.664 x 115.560 um, 1996 pins
+    Liberty icache_SS: cell icache, 64 of 64 ports
+    gds build/handoff/icache/icache.gds: 230 cells, top cell icache
+    icache: layout 0.000 0.000 605.664 115.560 um, abstract 605.664 x 115.560 um
+    SPEF build/handoff/icache/icache_SS.spef at SS: 0 reader warnings, 0 unannotated drivers with loads (705 without), 0 partially annotated
+
+Every read-back passed at both levels and all three corners. The top's
+wrapper check, which links the view with ideal clocks, reads a worst hold
+slack of -41.4 ps at FF; that figure has no clock tree in it and is not a
+sign-off figure. The clock table and port-budget report in the folder are
+those of ``make reports`` on top-be-13-repair-round (commit 42df42d).

@@ -46,7 +46,10 @@ and the bank's port budgets (see the table below). A second repair round
 on this layout was prepared and its route had not finished when this was
 written.
 
-`make handoff` builds the views of both levels from the present layouts,
+Release 1.0 is cut from these layouts, built by the flow of commit cee8408
+(`runs/release-1.0.rst`): the bank's release run passes, and the top is
+released with the open items above. `make handoff` builds the views of both
+levels from the present layouts,
 and `doc/integration.rst` states what chip integration must provide and
 every known limit. A `make signoff` from a fresh clone has not been run.
 
