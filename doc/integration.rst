@@ -751,7 +751,11 @@ The bank is signed off at its current outline (bank-08-power-vias): its
 whole sign-off run and its release run pass. The top level is not signed
 off. It is routed at an outline of 69,991 um\ :sup:`2`, over the
 67,240 um\ :sup:`2` goal, and its whole sign-off run stays open on the
-limits below (top-be-13-repair-round). All figures rest on the abstract SRAM views.
+limits below (top-be-13-repair-round, the layout of the hand-off views).
+A second ECO repair round on that layout (top-be-14-second-round) routes
+with no marker, meets hold at every corner and misses setup by 132.8 ps at
+SS on 6 endpoints, with slew over 320 ps on 99 pins; its views have not
+been built. All figures rest on the abstract SRAM views.
 
 .. list-table::
    :header-rows: 1

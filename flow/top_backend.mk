@@ -41,9 +41,8 @@ $(TOP_DIR)/5_vt.odb: $(TOP_DIR)/5_vt.sha $(TOP_DIR)/5_route.odb
 $(eval $(call eco_round,5_eco,5_vt,1))
 $(eval $(call eco_round,5_eco2,5_eco,2))
 $(TOP_DIR)/5_eco3.sha: FORCE ; $(call content_hash,$(VT_SCRIPTS))
-# the last threshold round follows the first repair round, since on top-be-13-repair-round that round's route
-# already took a request net round the north band; TOP_VT_SOURCE=5_eco2 runs the second repair round first
-TOP_VT_SOURCE ?= 5_eco
+# TOP_VT_SOURCE=5_eco takes the last threshold round straight after the first repair round
+TOP_VT_SOURCE ?= 5_eco2
 $(TOP_DIR)/5_eco3.odb: $(TOP_DIR)/5_eco3.sha $(TOP_DIR)/$(TOP_VT_SOURCE).odb
 	ECO_SOURCE=$(TOP_VT_SOURCE) ECO_TARGET=5_eco3 $(FLOW_RUN) -log $(TOP_DIR)/5_eco3.log flow/icache/eco_vt.tcl
 $(TOP_DIR)/5_eco3.spef $(TOP_DIR)/5_eco3.drc.rpt: $(TOP_DIR)/5_eco3.odb

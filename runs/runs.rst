@@ -308,3 +308,12 @@ the figure.
      - 1 router marker
      - 0 in the 147 windows drawn
      - 69,991 die, IR 1.89%
+   * - ``top-be-14-second-round``
+     - top
+     - second ECO repair round routed (0 markers) and a threshold round on top-be-13-repair-round, signed off whole (open items and the routing row to remove)
+     - -132.8 extracted (-158.2 before the threshold round)
+     - -0.20
+     - +4.8
+     - 0 router markers
+     - 0 in the 147 windows drawn
+     - 69,991 die, IR 1.89%

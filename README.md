@@ -23,30 +23,32 @@ floorplans (`runs/top-be-03-outline.rst`, `runs/top-be-04-spine-bands.rst`,
 `runs/top-be-05-centre-spread.rst`). The die is 605.664 x 115.560 um
 (69,991 um2, 4.1% over that goal), with the added width in the spine.
 
-The present top layout is that of `runs/top-be-13-repair-round.rst` (the
-picture above): the strip of top-be-12-rebuild after the ECO stage's first
-repair round and a threshold round, streamed with the narrowed power vias.
-Its whole sign-off run passes DRC in the windows drawn, LVS (no short, no
-open), IR drop (1.89% VDD, 1.61% VSS against the top's 2%), clock slew
-(53.5 ps against 60) and 18 other checks, and stays open on these items,
-each listed in `signoff/pending` with its figure and cause:
+The present top layout is that of `runs/top-be-14-second-round.rst`: the
+strip of top-be-12-rebuild after the ECO stage's two repair rounds and a
+threshold round, streamed with the narrowed power vias. Its whole sign-off
+run passes routing (no router marker), DRC in the windows drawn, LVS, hold
+at every corner, IR drop (1.89% VDD, 1.61% VSS against the top's 2%), clock
+slew (53.5 ps against 60) and 19 other checks, and stays open on these
+items, each listed in `signoff/pending` with its figure and cause:
 
-* setup -200.2 ps at SS on one endpoint, a request into `u_bank1` whose
-  net the repair round's route took round the congested north band (setup
-  passes at TT and FF), and hold -17.2 ps at FF on two shift paths;
-* one router marker beside a supply via stack in the spine;
-* port-register skew 98.6 ps against 47.05 ps, from two groups of the
+* setup -132.8 ps at SS on 6 endpoints, worst a request into `u_bank1`
+  whose net the first repair round's route took round the congested north
+  band (setup passes at TT and FF);
+* port-register skew 98.9 ps against 47.05 ps, from two groups of the
   top's clock tree that the clock stage's estimate misplaced;
-* slew over 320 ps on 68 pins;
+* slew over 320 ps on 99 pins;
 * the die-area goal, and the record row that only a passing run writes.
 
-The project's own checks on that layout pass reset simulation, scan shift,
+The picture above, the project's own checks, the reports in `doc/reports`
+and the hand-off are those of the layout after the first repair round
+(`runs/top-be-13-repair-round.rst`), which had setup -200.2 ps, hold
+-17.2 ps and one router marker: they pass reset simulation, scan shift,
 utilization, Vt mix and track use, and fail flat timing, the clock table
-and the bank's port budgets (see the table below). A second repair round
-on this layout was prepared and its route had not finished when this was
-written.
+and the bank's port budgets. They were not run again on the second round's
+layout.
 
-Release 1.0 is cut from these layouts, built by the flow of commit cee8408
+Release 1.0 is cut from the layouts of bank-08-power-vias and
+top-be-13-repair-round, built by the flow of commit cee8408
 (`runs/release-1.0.rst`): the bank's release run passes, and the top is
 released with the open items above. `make handoff` builds the views of both
 levels from the present layouts,
@@ -85,7 +87,7 @@ bank's timing views as well.
 | mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 85%, top 100% and 95% | `signoff run --only bench,mutants` at commit cee8408 |
 | bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
 | top setup slack, placed | no worse than -47 ps | +6.5 ps placed, -43.4 ps on global-route wires after repair | `runs/top-be-12-rebuild.rst` |
-| top global-route overflow | none | 25 after placement, 50 congested cells after repair at global route (miss); 81 router markers after detailed route, 1 after the ECO stage's first repair round (miss) | `runs/top-be-12-rebuild.rst`, `runs/top-be-13-repair-round.rst` |
+| top global-route overflow | none | 25 after placement, 50 congested cells after repair at global route (miss); 81 router markers after detailed route, none after the ECO stage's second repair round | `runs/top-be-12-rebuild.rst`, `runs/top-be-14-second-round.rst` |
 | bank routed slack, extracted | setup and hold met at SS and FF | setup +18.7 ps (SS), hold +6.1 ps | `runs/bank-08-power-vias.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | within the clock budget of the specification | 170.3 to 222.8 ps at SS from the bank's pin (52.5 ps), its SS view | `runs/bank-07-pin-margin.rst` |
 | declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 312.6 to 319.5 ps SS, 229.7 to 234.8 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-13-repair-round |
@@ -95,10 +97,10 @@ bank's timing views as well.
 | bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-08-power-vias.rst` (`signoff run`) |
 | track use over the banks | under 75% | 59.4% over `u_bank1`, 52.3% over `u_bank2`, routed | `make crossing_tracks` on top-be-13-repair-round |
 | flat utilization | reported | 55.4% of the core | `make flat_utilization` on top-be-13-repair-round |
-| top routed slack, extracted | setup and hold met at SS and FF | setup -200.2 ps at SS on 1 endpoint (+19.4 ps TT, +138.5 ps FF), hold -17.2 ps at FF on 2 (miss), on the bank views | `runs/top-be-13-repair-round.rst` (`signoff run`) |
+| top routed slack, extracted | setup and hold met at SS and FF | setup -132.8 ps at SS on 6 endpoints (+60.9 ps TT, +162.1 ps FF), hold +4.8 ps (miss), on the bank views | `runs/top-be-14-second-round.rst` (`signoff run`) |
 | flat timing across both levels | met in both modes at SS and FF | func setup -256.4 ps at SS, hold -12.0 ps at SS and -17.2 ps at FF in both modes (miss) | `make flat_timing` on top-be-13-repair-round |
 | bank port budgets in the placed contexts | met at SS and FF | late misses down to -445.5 ps at SS and -191.1 ps at FF in func mode (u_bank1), -947.0 ps at SS and -594.0 ps at FF in shift mode, early -31.2 ps at SS (miss) | `make reports` on top-be-13-repair-round |
-| top IR drop | at most 2% (top share) | VDD 1.89%, VSS 1.61% (estimate) | `runs/top-be-13-repair-round.rst` (`signoff run`) |
+| top IR drop | at most 2% (top share) | VDD 1.89%, VSS 1.61% (estimate) | `runs/top-be-14-second-round.rst` (`signoff run`) |
 | scan shift and reset simulation | every chain shifts, no control output unknown after reset | 21 chains, 25,550 flops, longest 2,006; no unknown control bit | `make scan_shift reset_sim` on top-be-13-repair-round |
 
 ## Known gaps of the testbench
@@ -238,7 +240,7 @@ sign-off checks of both levels. It ends with a line `N passed, N failed`.
 | `make check_floorplan` | floorplan and scan targets of both placed levels |
 | `make cts_bank`, `make route_bank`, `make gds_bank` | the bank's clock tree, routing with its ECO stage, and GDS |
 | `make bank_views` | the bank's abstract and SS, TT and FF timing views from its final layout (`BANK_VIEW_SOURCE=3_place` gives placed views) |
-| `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, global and detailed routing (`ROUTE_ITERATIONS`, 15) with its ECO rounds (`5_vt` swaps threshold flavours, `5_eco` repairs and routes again, `ECO_ROUTE_ITERATIONS`, 20, and `5_eco3` swaps flavours once more, `ECO_VT_SETUP_MARGIN`, 25 ps; `TOP_VT_SOURCE=5_eco2` adds a second repair round), and GDS from the last round's database with the bank's layout merged in |
+| `make cts_top`, `make route_top`, `make gds_top` | the top's clock trees, global and detailed routing (`ROUTE_ITERATIONS`, 15) with its ECO rounds (`5_vt` swaps threshold flavours, `5_eco` and `5_eco2` repair and route again, `ECO_ROUTE_ITERATIONS`, 20, and `5_eco3` swaps flavours once more, `ECO_VT_SETUP_MARGIN`, 25 ps; `TOP_VT_SOURCE=5_eco` leaves out the second repair round), and GDS from the last round's database with the bank's layout merged in |
 | `make final_pictures` | pictures of both final layouts |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, each read back in the tool that uses it (`make handoff_cases` sees each read-back fail on a bad input) |
 | `make reports RUN=NAME COMMIT=HASH` | the delivered clock table and port-budget report in `doc/reports/` |
