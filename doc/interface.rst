@@ -57,6 +57,10 @@ Clock, reset and test ports
      - 21
      - Scan chain outputs
 
+The function does not depend on the ratio of the two clocks. Counts that name
+one clock for events of the other (the 32 ``ahb_hclk`` cycles of an access, the
+``ahb_hclk`` edges after ``rst_n`` rises) hold at the rated frequencies.
+
 Client ports
 ------------
 
@@ -260,7 +264,9 @@ Fills
 The L2 answers each request with exactly two beats carrying the request's
 identifier, beat 0 first. A beat may come at the earliest at the edge after the
 request's transfer. The beats of one line may be separated by idle cycles, but
-no beat of another line comes between them. Outstanding lines may be answered
+no beat of another line comes between them. A beat whose identifier has no
+outstanding request may also come between the two beats of a line. It is
+dropped and counted. Outstanding lines may be answered
 in any order and after any delay. ``l2_req_ready`` may be held low for any
 time, and the cache then waits without loss.
 
@@ -450,7 +456,10 @@ STATUS
    *Command busy* is 1 from the edge at which a CMD write is taken until the
    command has completed. *Init done* rises when every bank has finished
    clearing its tags after reset. *Overlay enabled* is the active enable.
-   *Command error* is set when a CMD write is refused and cleared by a read of
+   *Command error* is set when a CMD write of legal size and alignment is
+   answered ERROR for its op or because a command is pending or running. A CMD
+   write with an illegal size or alignment, or one answered ERROR because the
+   cache domain is in reset, leaves it unchanged. It is cleared by a read of
    STATUS, which still returns the 1.
 
 Counters
@@ -464,7 +473,8 @@ Patch entries
    Fetches see only the active copy and slot, and the PATCH registers reach
    only the inactive ones. A patch commit swaps the roles of the two copies and
    slots, so after a commit the PATCH registers show the fields that were
-   active before it. After reset both copies are invalid.
+   active before it. After reset both copies are invalid, and copy 0 and slot 0 of every entry
+   are active.
 
 ERR_INJECT
    Setting bit 0 or 1 arms the selected bank. The bank's next tag write that
@@ -550,8 +560,9 @@ Resets
        its request had reached the cache domain, and not at all otherwise
 
 Both clocks must run while either reset is low, because every register except
-the reset synchronizers is reset synchronously. The two resets may be asserted
-and released in any order and overlap in any way.
+the reset synchronizers is reset synchronously. ``ahb_hclk`` may stop between
+accesses while neither reset is low. Fetching does not depend on it. The two
+resets may be asserted and released in any order and overlap in any way.
 
 Cache-domain reset
 ~~~~~~~~~~~~~~~~~~
@@ -580,7 +591,8 @@ From the first ``ahb_hclk`` edge after ``ahb_hresetn`` falls,
 address phase at the fourth ``ahb_hclk`` edge after ``ahb_hresetn`` rises, and
 the fabric must start no access earlier. After a fabric reset the first access
 may wait a few extra cycles for the cache side to finish the handshake of an
-access that the reset cut short.
+access that the reset cut short. The first access after a fabric reset also
+completes within 32 ``ahb_hclk`` cycles.
 
 Test mode
 ~~~~~~~~~
@@ -589,7 +601,8 @@ With ``test_mode`` high the reset synchronizers are bypassed, so each domain
 follows its reset port directly. ``clN_req_ready`` then rises at the 34th
 ``clk`` edge after ``rst_n`` rises, and the slave serves an access whose
 address phase is taken at the second ``ahb_hclk`` edge after ``ahb_hresetn``
-rises.
+rises. AHB accesses after ``rst_n`` rises get the same responses as in
+functional mode (see Cache-domain reset).
 
 Requests that meet
 ------------------
@@ -911,7 +924,8 @@ Bank contract
 The top holds four request-queue credits for each bank, set to four by reset,
 spends one for each request it sends, and regains one for each ``req_credit``
 pulse. It never sends a request without a credit, so the four-entry request
-queue never overflows. The top sends nothing before ``init_done``.
+queue never overflows. The top may send a request in the cycle in which
+``req_credit`` is high, spending the credit that the pulse returns. The top sends nothing before ``init_done``.
 
 The return queue holds ``RQ_DEPTH`` entries (6, legal range 2 to 6). The top
 raises ``ret_pop`` only while ``ret_head_valid`` is high. The head advances at
@@ -923,7 +937,9 @@ that edge, so the top may grant the bank again in the next cycle from
 A miss request is transferred at an edge with ``miss_valid`` and
 ``miss_ready`` high, and its fields stay unchanged while it waits. The top
 decodes the bank from ``l2_fill_id`` and passes each beat to that bank alone,
-with the entry in ``fill_entry``. The bank takes every beat.
+with the entry in ``fill_entry``. A beat for an entry may come at the earliest
+at the edge after that entry's miss request is transferred. The bank takes
+every beat.
 
 The top raises ``cmd_valid`` for one cycle, only while the bank is idle and
 every fetch issued to it has returned, and only to the bank that holds the line
