@@ -241,8 +241,10 @@ therefore share one entry and one L2 request. The head of the request queue
 is admitted only after counting the lookups at E3 and E4 (see Replay).
 
 A new entry asks for its line through the bank's miss request port. The bank
-holds one request at a time, for the lowest entry that has not yet asked, and
-raises ``miss_valid`` only while one of its two fill-buffer lines is free. The
+holds one request at a time and raises ``miss_valid`` only while one of its two
+fill-buffer lines is free. Entries that have not yet asked are served in turn,
+starting with the first after the entry whose request was transferred last, so
+an entry asks at the latest after three requests of the other entries. The
 lowest free line is reserved for the entry when the request is transferred.
 At most two lines per bank are therefore outstanding, and every fill beat can
 be taken as it arrives.

@@ -114,6 +114,7 @@ module icache_bank_tracker (
   logic [1:0]             line_busy;
   logic                   request_pending;
   logic [1:0]             request_entry;
+  logic [1:0]             last_asked;
   logic                   miss_accept;
   logic                   filled_pending;
   logic [1:0]             filled_entry;
@@ -258,18 +259,28 @@ module icache_bank_tracker (
     end
   end
 
+  // miss requests in turn: the first entry waiting to ask after the one last asked, so an entry waits
+  // at most three requests of the others however many new misses arrive
   always_comb begin
     request_pending = 1'b0;
     request_entry = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (valid[e] && state[e] == REQUEST) begin
+    for (int k = ENTRIES; k >= 1; k--) begin
+      if (valid[2'(last_asked + 2'(k))] && state[2'(last_asked + 2'(k))] == REQUEST) begin
         request_pending = 1'b1;
-        request_entry = 2'(e);
+        request_entry = 2'(last_asked + 2'(k));
       end
     end
   end
 
   assign miss_accept = miss_valid && miss_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_asked <= 2'(ENTRIES - 1);
+    end else if (miss_accept) begin
+      last_asked <= miss_entry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -287,16 +287,19 @@ module icache_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_ack <= 1'b0;
-      access_error <= 1'b0;
-    end else begin
-      if (!request_seen) begin
-        access_ack <= 1'b0;
-      end else if (respond || (patch_writing && sram_write_done)) begin
-        access_ack <= 1'b1;
-      end
-      if (execute) begin
-        access_error <= refused;
-      end
+    end else if (!request_seen) begin
+      access_ack <= 1'b0;
+    end else if (respond || (patch_writing && sram_write_done)) begin
+      access_ack <= 1'b1;
+    end
+  end
+
+  // the error bit crosses to the fabric clock unsynchronized behind the acknowledge, so it has no reset:
+  // it is written at every access before the acknowledge rises and a cache reset leaves it as it is
+  // until the fabric side has seen the acknowledge fall
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      access_error <= refused;
     end
   end
 

@@ -35,6 +35,8 @@ signoff_step() {
 signoff_step bank_function signoff/icache_bank.toml --only lock,design,bench --out build/ci/signoff_bank_function
 # coverage runs at the top alone, because the top's bench and RTL already hold every bank module
 signoff_step top_function signoff/icache.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
+# the runs with probes bound into the design, which the sign-off bench must not build
+step bench_cases make bench_cases THREADS="${THREADS:-8}"
 step bank_place make place_bank THREADS="${THREADS:-8}"
 # the top's early check reads the bank's views, which CI takes from the placed bank rather than its back end
 step bank_views make bank_views BANK_VIEW_SOURCE=3_place THREADS="${THREADS:-8}"

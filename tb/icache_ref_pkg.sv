@@ -837,4 +837,9 @@ package icache_ref_pkg;
 
   icache_ref model;
 
+  // filled by the register probe, which only make bench builds in
+  bit error_probe_bound = 0;
+  int acknowledge_cuts [int];
+  int acknowledge_shortest = 0;
+
 endpackage

@@ -3361,6 +3361,231 @@ module icache_tb;
     end
   endtask
 
+  // one bank's miss stream
+
+  // every fetch misses in bank 0 on a line never fetched before. The clients hold two credits each, so at most
+  // eight fetches are issued at a time, and with the miss requests taken in turn an issued fetch waits for at most
+  // seven other misses. The two fill-buffer lines complete a miss about every 13 cycles here (beat 0 ten cycles
+  // after the request, beat 1, four write steps and the answers), so an issued fetch returns within about 105
+  // cycles. A fetch can wait about as long in ingress for its client's credit, so the limit of 300 cycles leaves
+  // some 40% over the 210 expected.
+  localparam int MISS_STREAM_CYCLES = 8000;
+  localparam int MISS_RETURN_LIMIT = 300;
+  localparam int TAG_STREAM = 35'h0_8000;
+
+  task automatic test_miss_stream();
+    fetch_rec pending [$];
+    fetch_rec late [$];
+    fetch_rec fetch;
+    int lines;
+    int latency;
+    int latency_max;
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_slots[client] = 2;
+    end
+    set_clients(0, 0, 0);
+
+    // the l2 model answers at the edge after its latency, so beat 0 comes ten cycles after the transfer
+    set_l2(9, 9, 100, 0, 0);
+    lines = 0;
+    latency_max = 0;
+
+    // fetches are presented from the reset on, so each client transfers at the first edge with ready high
+    fork
+      power_up();
+    join_none
+    while (cycle < MISS_STREAM_CYCLES) begin
+      for (int client = 0; client < CLIENTS; client++) begin
+        while (model.todo[client].size() < 2) begin
+          fetch = model.push_fetch(client, with_noise(block_address(TAG_STREAM + lines, model.random.below(32), 0,
+                                                                    model.random.below(2))), random_wave());
+          pending.push_back(fetch);
+          lines++;
+        end
+      end
+      @(posedge clk);
+      #(2 * SKEW);
+
+      // a fetch is reported once, when it passes the limit
+      for (int index = pending.size() - 1; index >= 0; index--) begin
+        fetch = pending[index];
+        if (fetch.return_cycle >= 0) begin
+          latency = int'(fetch.return_cycle - fetch.accept_cycle);
+          latency_max = latency > latency_max ? latency : latency_max;
+          pending.delete(index);
+        end else if (fetch.accept_cycle >= 0 && cycle - fetch.accept_cycle > MISS_RETURN_LIMIT) begin
+          model.fail($sformatf("client %0d: fetch %h transferred at cycle %0d not returned within %0d cycles",
+                               fetch.client, fetch.addr, fetch.accept_cycle, MISS_RETURN_LIMIT));
+          late.push_back(fetch);
+          pending.delete(index);
+        end
+      end
+    end
+    wait_drain();
+
+    foreach (pending[index]) begin
+      latency = int'(pending[index].return_cycle - pending[index].accept_cycle);
+      latency_max = latency > latency_max ? latency : latency_max;
+      if (latency > MISS_RETURN_LIMIT) begin
+        model.fail($sformatf("client %0d: fetch %h transferred at cycle %0d returned after %0d cycles",
+                             pending[index].client, pending[index].addr, pending[index].accept_cycle, latency));
+      end
+    end
+    foreach (late[index]) begin
+      latency = int'(late[index].return_cycle - late[index].accept_cycle);
+      latency_max = latency > latency_max ? latency : latency_max;
+      $display("client %0d: fetch %h transferred at cycle %0d returned after %0d cycles", late[index].client,
+               late[index].addr, late[index].accept_cycle, latency);
+    end
+    $display("miss stream: %0d fetches, longest return %0d cycles, %0d over %0d", lines, latency_max, late.size(),
+             MISS_RETURN_LIMIT);
+  endtask
+
+  // cache reset during a refused access
+
+  // the acknowledge rises at the sixth clk edge after the hclk edge that raises the request, which is the edge after
+  // the address phase: two synchronizer stages, then decode, execute and respond
+  localparam int ACK_RISE_EDGES = 6;
+  localparam int ACK_SWEEP_CYCLES = 12;
+
+  // kind 0 is a CMD write of an illegal op, 1 a CMD write while a command waits for a miss held at the l2, and 2 a
+  // read outside the register map
+  task automatic refusal_setup(int kind, int round);
+    int waited;
+    if (kind == 1) begin
+      model.l2_hold = 1;
+      void'(model.push_fetch(round % CLIENTS, with_noise(block_address(TAG_STREAM + round, round % 32, round % BANKS, 0)),
+                             random_wave()));
+      waited = 0;
+      while (model.l2_outstanding == 0 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      command(OP_INVALIDATE_ALL);
+    end
+  endtask
+
+  task automatic refused_access(int kind, output int resp);
+    logic [31:0] data;
+    case (kind)
+      0: u_ahb.transfer(1, REG_CMD, model.random.chance(50) ? 32'h0 : 32'(model.random.range(6, 7)), 3'b010, data, resp);
+      1: u_ahb.transfer(1, REG_CMD, 32'(OP_OVERLAY_CONTROL), 3'b010, data, resp);
+      default: u_ahb.transfer(0, 12'h048, 32'h0, 3'b010, data, resp);
+    endcase
+  endtask
+
+  task automatic test_refusal_reset();
+    logic [31:0] data;
+    int resp;
+    int next_resp;
+    int expected;
+    int inside_reset;
+    int round;
+    string cuts;
+    for (int client = 0; client < CLIENTS; client++) begin
+      model.client_slots[client] = CREDIT_MAX;
+    end
+    set_l2(4, 12, 100, 0, 0);
+    power_up();
+    inside_reset = 0;
+    round = 0;
+
+    // each kind without a reset
+    for (int kind = 0; kind < 3; kind++) begin
+      refusal_setup(kind, round);
+      round++;
+      refused_access(kind, resp);
+      if (resp != RESP_ERROR) begin
+        model.fail($sformatf("refused access of kind %0d answered %0d", kind, resp));
+      end
+
+      // a refused CMD write sets command error, which the read clears
+      reg_read(REG_STATUS, data);
+      if (data != (kind == 0 ? 32'hA : kind == 1 ? 32'hB : 32'h2)) begin
+        model.fail($sformatf("STATUS %h after a refused access of kind %0d", data, kind));
+      end
+      if (kind == 1) begin
+        model.l2_hold = 0;
+        wait_command_done();
+      end
+      wait_drain();
+    end
+
+    // the cache reset begins in each clk cycle of the acknowledge and in the cycles around it. The next access
+    // follows the refused one at once, or once rst_n is low.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = -1; offset < ACK_SWEEP_CYCLES; offset++) begin
+        refusal_setup(kind, round);
+        round++;
+        fork
+          begin
+            refused_access(kind, resp);
+            while (rst_n) begin
+              @(posedge ahb_hclk);
+              #(SKEW);
+            end
+            u_ahb.wait_limit = 64;
+            u_ahb.transfer(0, REG_ID, 32'h0, 3'b010, data, next_resp, 0);
+            u_ahb.wait_limit = 32;
+          end
+          begin
+            repeat (3) @(posedge ahb_hclk);
+            repeat (ACK_RISE_EDGES + offset) @(posedge clk);
+            #(cycle_fraction(model.random.range(5, 95)));
+            cache_reset();
+          end
+        join
+        expected = response_after_cache_reset();
+        if (trace) begin
+          $display("kind %0d, reset in acknowledge cycle %0d: answered %0d, next access at release edge %0d answered %0d",
+                   kind, offset, resp, address_release_edges, next_resp);
+        end
+        if (resp != RESP_ERROR && resp != RESP_OKAY) begin
+          model.fail($sformatf("refused access of kind %0d cut in acknowledge cycle %0d answered %0d", kind, offset,
+                               resp));
+        end
+        if (expected != RESP_ANY && next_resp != expected) begin
+          model.fail($sformatf("access %0d hclk edges after the cache reset ended answered %0d, expected %0d",
+                               address_release_edges, next_resp, expected));
+        end
+        if (next_resp == RESP_OKAY && data != ID_VALUE) begin
+          model.fail($sformatf("ID read after a cut refused access returned %h", data));
+        end
+        if (address_release_edges == 0) begin
+          inside_reset++;
+        end
+        model.l2_hold = 0;
+        wait_ready();
+        reg_read(REG_STATUS, data);
+        if (data != 32'h2) begin
+          model.fail($sformatf("STATUS %h after a cache reset, init done alone expected", data));
+        end
+        wait_drain();
+      end
+    end
+
+    if (inside_reset == 0) begin
+      model.fail("no access was taken while rst_n was low");
+    end
+
+    // the probe of the error bit counts the acknowledge cycles that a reset cut
+    if (error_probe_bound) begin
+      cuts = "";
+      foreach (acknowledge_cuts[index]) begin
+        cuts = {cuts, $sformatf(" %0d:%0d", index, acknowledge_cuts[index])};
+      end
+      $display("acknowledge cycles cut by a cache reset (cycle:count):%s, shortest acknowledge %0d cycles", cuts,
+               acknowledge_shortest);
+      for (int index = 0; index < acknowledge_shortest; index++) begin
+        if (!acknowledge_cuts.exists(index)) begin
+          model.fail($sformatf("no cache reset began in cycle %0d of an acknowledge", index));
+        end
+      end
+    end
+    $display("refused accesses cut by a cache reset: %0d, next access taken while rst_n was low: %0d", round - 3,
+             inside_reset);
+  endtask
+
   // test selection
 
   initial begin
@@ -3390,6 +3615,8 @@ module icache_tb;
       "reset_cases": test_reset_cases();
       "return_queue": test_return_queue();
       "server": test_server();
+      "miss_stream": test_miss_stream();
+      "refusal_reset": test_refusal_reset();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();

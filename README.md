@@ -195,6 +195,23 @@ The reset rules of the specification are tested in these runs:
 | a random register state at power-up | `+test=resets +seed=7` and the gate simulations |
 | the cache reset, the fabric reset and both in either order in each cycle of a register write's, a register read's and a command write's crossing | `+test=reset_sweep +seed=8` |
 | scan test mode with functional traffic, both resets and a fabric reset alone | `+test=resets` (seeds 6 and 7) |
+| a cache reset begun in each `clk` cycle of a refused access's acknowledge, for three kinds of refusal (39 rounds), with the next access taken while `rst_n` is low | `+test=refusal_reset` in `make bench_cases` |
+
+Two runs need probes bound into the design, which the sign-off command's
+bench may not contain, and the twelve runs of `designs/icache.json` are
+already its limit, so they run in `make bench_cases` (in CI) alone:
+
+* `+test=miss_stream`: every client fetches a new line of bank 0 in every
+  cycle for 8,000 cycles against an L2 that answers in ten cycles. The run
+  fails when a fetch waits more than 300 cycles for its return (the longest
+  is 219), and the bound probe fails when a tracker entry waiting to ask is
+  passed over by more than three miss requests of other entries.
+* `+test=refusal_reset`: the bound probe fails when `access_error` changes
+  between the rise of `access_ack` and the fabric side's sight of its fall.
+
+Both failed on the RTL before the miss requests were taken in turn and the
+error bit lost its reset (a fetch returned after 8,241 cycles, and the
+error bit fell under a raised acknowledge), and pass on the present RTL.
 
 These parts are still not tested:
 
@@ -229,7 +246,8 @@ and `make proofs` SymbiYosys (`sby`) with its ABC engine.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command on the RTL and bench of both levels (with coverage and mutants at the top), places
+command on the RTL and bench of both levels (with coverage and mutants at the top), the
+bench runs with bound probes (`make bench_cases`), places
 the bank, holds it to the floorplan and scan targets, and runs the early
 sign-off checks of both levels. It ends with a line `N passed, N failed`.
 
@@ -246,6 +264,7 @@ sign-off checks of both levels. It ends with a line `N passed, N failed`.
 | `make reports RUN=NAME COMMIT=HASH` | the delivered clock table and port-budget report in `doc/reports/` |
 | `make proofs` | the bank invariant proofs that settle mutants no test reaches (sby) |
 | `make bench TEST=NAME SEED=N` | one run of the testbench in Verilator, failing unless it ends in BENCH PASS |
+| `make bench_cases` | the runs with bound probes (`miss_stream`, `refusal_reset`), each failing unless it ends in BENCH PASS |
 | `make own_checks` | the project's own checks: reset simulation, scan shift, flat utilization, Vt mix, crossing tracks, flat timing, clock table, the bank's port budgets in its four placed contexts |
 | `make signoff` | every level to GDS, then the sign-off command at both levels and the own checks; it fails until every item of the pending lists is closed |
 | `make model` | the Murphi models (outside CI, about 8 minutes) |
