@@ -24,7 +24,7 @@ SIGNOFF_BUILD_TARGETS ?= $(BUILD)/icache_bank/6_final.gds bank_views $(BUILD)/ic
 
 comma := ,
 OWN_CHECKS := reset_sim scan_shift flat_utilization vt_mix crossing_tracks flat_timing clock_table port_budgets
-OWN_CASES := $(addsuffix _case,$(OWN_CHECKS))
+OWN_CASES := $(addsuffix _case,$(OWN_CHECKS)) signoff_verdict_case
 
 .PHONY: signoff own_checks own_cases $(OWN_CHECKS) $(OWN_CASES) flat_timing_unclocked_case reset_sim_rtl reset_sim_netlist reports
 
@@ -55,16 +55,23 @@ define expect_failure
 endef
 
 # from a clean checkout: every level to GDS, the command at both levels, then the own checks, all run before the verdict.
-# Each step is a line of its own, so that make -n shows every command and runs none.
+# Each step is a line of its own, so that make -n shows every command and runs none. The command exits 0 on SIGNOFF OPEN,
+# so each level's report is read as well, and only SIGNOFF PASS with every check run counts.
 SIGNOFF_FAILURES = $(SCRIPTS_DIR)/signoff_failures.txt
 
 signoff:
 	+@mkdir -p $(SCRIPTS_DIR) && rm -f $(SIGNOFF_FAILURES)
 	+$(SUBMAKE) $(SIGNOFF_BUILD_TARGETS) || echo build >>$(SIGNOFF_FAILURES)
 	signoff run signoff/icache_bank.toml --out $(BANK_OUT) || echo icache_bank >>$(SIGNOFF_FAILURES)
+	$(PYTHON) scripts/signoff_verdict.py $(BANK_OUT)/report.json || echo icache_bank verdict >>$(SIGNOFF_FAILURES)
 	signoff run signoff/icache.toml --out $(TOP_OUT) || echo icache >>$(SIGNOFF_FAILURES)
+	$(PYTHON) scripts/signoff_verdict.py $(TOP_OUT)/report.json || echo icache verdict >>$(SIGNOFF_FAILURES)
 	+$(SUBMAKE) own_checks || echo own_checks >>$(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff failed in" $$(cat $(SIGNOFF_FAILURES)); exit 1; fi
+
+signoff_verdict_case:
+	$(call expect_failure,signoff_verdict_case,$(PYTHON) scripts/signoff_verdict.py tests/cases/signoff_report_open.json,\
+	  is SIGNOFF OPEN, not signed off)
 
 own_checks:
 	+@mkdir -p $(SCRIPTS_DIR) && rm -f $(SCRIPTS_DIR)/own_failures.txt
