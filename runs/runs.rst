@@ -317,3 +317,21 @@ the figure.
      - 0 router markers
      - 0 in the 147 windows drawn
      - 69,991 die, IR 1.89%
+   * - ``bank-09-miss-turns``
+     - bank
+     - rebuilt from synthesis on the RTL of 7829793, north pin rows kept at half density in global placement; routed with no marker, ECO stage left 184 markers in one window; not signed off
+     - +5.3 extracted before the ECO stage
+     - 0
+     - +2.4
+     - 0 after the tree (61 before the fix)
+     - 184 router markers
+     - \-
+   * - ``top-be-15-miss-turns``
+     - top
+     - rebuilt from synthesis on the RTL of 7829793 to global route on bank-09-miss-turns' views
+     - +25.1 placed, -107.7 on the first route after the tree
+     - -0.34 (placement's GR)
+     - not timed
+     - 17 after placement, 40 after the tree
+     - not routed
+     - 46,836 of cells

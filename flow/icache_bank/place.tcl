@@ -9,7 +9,29 @@ kit_settings
 set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2-M5 $route_adjustment
 
+# the inputs' hold buffers come with the tree and stand next to their pins, in the rows under the north
+# edge. where the data memory closes that edge's east end, they left no room for the router, so global
+# placement keeps those rows half empty.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set logic_west 0
+set logic_east [$core xMax]
+foreach inst [$block getInsts] {
+  if {[string match "g_data_ram*" [$inst getName]]} {
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+      set logic_west [$box xMax]
+    } else {
+      set logic_east [$box xMin]
+    }
+  }
+}
+set pin_band [odb::dbBlockage_create $block $logic_west [expr {[$core yMax] - [ord::microns_to_dbu 4.32]}] \
+  $logic_east [$core yMax]]
+$pin_band setMaxDensity 50
+
 global_placement -timing_driven -routability_driven -density 0.62
+odb::dbBlockage_destroy $pin_band
 
 # chains are stitched by location once cells have their places
 source $scan_dir/scan_stitch.tcl

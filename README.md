@@ -10,7 +10,17 @@ AHB-Lite slave and the invalidation sequencer. The strip has 27 SRAMs.
 
 ![routed strip](doc/pictures/icache_route.png)
 
-The design is **not signed off**. The bank partition is signed off at its
+The design is **not signed off**, and no layout of the present RTL is
+complete. Commit 7829793 changed the RTL: each bank's tracker now asks the
+L2 for its waiting entries in turn, and the register block's error bit has
+no reset. The bank of this RTL is placed and routed with no router marker,
+but its ECO stage leaves 184 markers in one window that no route has removed
+(`runs/bank-09-miss-turns.rst`), and the top of this RTL has reached global
+route on that bank's views (`runs/top-be-15-miss-turns.rst`). Neither was
+signed off. Every layout figure below, and the release, is of the RTL before
+commit 7829793.
+
+On that earlier RTL, the bank partition is signed off at its
 outline of 100.872 x 85.860 um: its whole sign-off run reads SIGNOFF PASS
 and its figures are recorded in `runs/signoff.csv`, and its release run
 passes the release bars (`runs/bank-08-power-vias.rst`, `runs/release-1.0.rst`:
@@ -54,6 +64,9 @@ released with the open items above. `make handoff` builds the views of both
 levels from the present layouts,
 and `doc/integration.rst` states what chip integration must provide and
 every known limit. A `make signoff` from a fresh clone has not been run.
+`make signoff` fails unless the report of each level reads SIGNOFF PASS
+with every check run and every own check passes, and each row of
+`signoff/pending` names the items it explains.
 
 ## RTL freeze
 
@@ -64,7 +77,9 @@ with 27 SRAMs. At 53% flat utilization the placed cells and SRAMs
 outline drawn from that figure was 581.472 x 115.560 um (67,195 um2); the
 implemented die is 605.664 x 115.560 um (69,991 um2), with each bank at
 100.872 x 85.860 um. An RTL change from now on needs a reason from a report,
-a review or a failing test.
+a review or a failing test. Commit 7829793 is such a change, made for two
+failing bench runs (`miss_stream` and `refusal_reset`); it synthesizes to
+16,151 cells in each bank and 34,383 at the top.
 
 ## Targets and results
 
@@ -79,8 +94,8 @@ bank's timing views as well.
 | hit bandwidth, bank-disjoint hits | at least 136 GB/s | 136 GB/s (128 bytes per cycle) | bench `+test=workload`, top sign-off of top-be-13-repair-round |
 | hit latency, port to port | at most 8 cycles | 8 cycles | bench `+test=workload` |
 | line-SRAM server rate, one client | one fetch per cycle | 1.00 return per cycle | bench `+test=server` |
-| bank cells | about 22,000, at most 44,000 | 16,301 synthesized (`RQ_DEPTH` 6) | `make synth`, commit af4d383 |
-| top cells | about 18,000, at most 36,000 | 34,473 synthesized | `make synth`, commit 4c76c8f |
+| bank cells | about 22,000, at most 44,000 | 16,151 synthesized (`RQ_DEPTH` 6) | `make synth`, commit 7829793 |
+| top cells | about 18,000, at most 36,000 | 34,383 synthesized | `make synth`, commit 7829793 |
 | die area (goal) | at most 67,240 um2 | 69,991 um2 (605.664 x 115.560 um) (miss) | top sign-off, `goals`, top-be-13-repair-round |
 | SLVT share | at most 25% of cells | 8.1% at the top, 6.6% in the bank, 7.3% of the strip's 134,430 cells | `make vt_mix` on top-be-13-repair-round |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches at the top | `signoff run --only coverage`, commit fc19f1d |
