@@ -89,7 +89,11 @@ markers:
   stopped on the same pin, and left 178 markers in the same window
   (543, 184, 180, then 178 for twenty iterations).
 
-The sized cells are therefore not the cause. Why the ECO stage's route
+The sized cells are therefore not the cause. A detailed route pass on the
+route stage's database as written, with no edit and only the memories' V4
+blockages that the stages add, stopped on the same scan-enable pin
+(``DRT-1231``) at once, so that stop at least belongs to routing the saved
+database again, not to the round's edits. Why the ECO stage's route
 leaves markers in that window while the route stage left none there has
 not been found.
 
