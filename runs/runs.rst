@@ -329,9 +329,9 @@ the figure.
    * - ``top-be-15-miss-turns``
      - top
      - rebuilt from synthesis on the RTL of 7829793 to global route on bank-09-miss-turns' views
-     - +25.1 placed, -107.7 on the first route after the tree
-     - -0.34 (placement's GR)
-     - not timed
-     - 17 after placement, 40 after the tree
+     - +25.1 placed, -63.7 at the end of the global-route stage
+     - -0.52 (end of the global-route stage)
+     - -4.9 (same)
+     - 17 after placement, 37 at the end of the global-route stage
      - not routed
      - 46,836 of cells

@@ -17,8 +17,8 @@ kept the later abstract of the routed bank as unchanged, so the floorplan
 stands on both. Placement and the clock stage read the bank's timing views
 of bank-09-miss-turns' final layout.
 
-Placement and clock stage
--------------------------
+Placement, clock stage and global route
+---------------------------------------
 
 ================================  ======================  ======================
 figure                            top-be-12-rebuild       this run
@@ -30,6 +30,10 @@ register target (estimate)        517.5 ps                518.6 ps
 hold buffers after the tree       5.63%                   6.07%
 overflow, first route after tree  \-                      40
 setup, first route after tree     \-                      -107.7 ps
+overflow at the stage's end       50                      37
+setup at the stage's end          -43.4 ps (-0.35 ns)     -63.7 ps (-0.52 ns)
+hold at the stage's end           -29.7 ps                -4.9 ps
+bank pins at SS, stage's end      312.1 to 322.8 ps       317.4 to 368.0 ps
 ================================  ======================  ======================
 
 Placement used 46,836 um2 of cells, 68% of the free core. The clock stage::
@@ -41,6 +45,12 @@ Placement used 46,836 um2 of cells, 68% of the free core. The clock stage::
     after repair: bank pins at SS (late) 294.5 293.8 297.8 297.2 ps, at FF (early) 186.1 185.4 188.5 187.9 ps
     after repair: 8031 flops at SS 501.9 to 545.2 ps (mean 523.3), at FF 269.1 to 310.0 ps
     after repair: hold buffers 515.8 of 8499.7 um2 of cells, 6.07%
+
+At the end of the global-route stage, on its wires, the bank pins read
+366.8, 368.0, 318.3 and 317.4 ps at SS, so ``u_bank0`` and ``u_bank1``
+stand about 47 ps after the declared 320 ps, where top-be-12-rebuild read
+312.1 to 322.8 ps at the same point; why was not read. The stage routed on
+past the overflow of 37 (``ALLOW_OVERFLOW=1``).
 
 The overflow after placement lies in the north band over the banks, where
 every earlier placement had it. The figures rest on the bank's views of a
