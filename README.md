@@ -10,23 +10,20 @@ AHB-Lite slave and the invalidation sequencer. The strip has 27 SRAMs.
 
 ![routed strip](doc/pictures/icache_route.png)
 
-The design is **not signed off**, and no layout of the present RTL is
-complete. Commit 7829793 changed the RTL: each bank's tracker now asks the
-L2 for its waiting entries in turn, and the register block's error bit has
-no reset. The bank of this RTL is placed and routed with no router marker,
-but its ECO stage leaves 184 markers in one window that no route has removed
-(`runs/bank-09-miss-turns.rst`), and the top of this RTL has reached global
-route on that bank's views (`runs/top-be-15-miss-turns.rst`). Neither was
-signed off. Every layout figure below, and the release, is of the RTL before
-commit 7829793.
+The design is **not signed off**. Commit 7829793 changed the RTL: each
+bank's tracker now asks the L2 for its waiting entries in turn, and the
+register block's error bit has no reset. The bank of this RTL is signed off
+at its outline of 100.872 x 85.860 um: the whole sign-off run of
+`runs/bank-10-port-buffers.rst` reads SIGNOFF PASS (27 checks) and is
+recorded in `runs/signoff.csv` (setup +37.8 ps at SS, output setup
++17.7 ps, hold +7.9 ps, IR drop 0.44% VDD and 0.42% VSS). The top of this
+RTL, on that bank's views, is laid out in `runs/top-be-16-final-bank.rst`
+and is not signed off. The top's figures below, and the release, are of the
+RTL before commit 7829793.
 
-On that earlier RTL, the bank partition is signed off at its
-outline of 100.872 x 85.860 um: its whole sign-off run reads SIGNOFF PASS
-and its figures are recorded in `runs/signoff.csv`, and its release run
-passes the release bars (`runs/bank-08-power-vias.rst`, `runs/release-1.0.rst`:
-setup +18.7 ps, hold +6.1 ps, IR drop 0.41%). Its memories' power vias now
-sit inside their 0.096 um supply bars, which removed the M4.W.3 class that
-the earlier layouts carried.
+On that earlier RTL the bank's release run passed the release bars
+(`runs/bank-08-power-vias.rst`, `runs/release-1.0.rst`: setup +18.7 ps,
+hold +6.1 ps, IR drop 0.41%).
 
 The top level did not route at the RTL-freeze outline of 67,240 um2 in three
 floorplans (`runs/top-be-03-outline.rst`, `runs/top-be-04-spine-bands.rst`,
@@ -103,13 +100,13 @@ bank's timing views as well.
 | bank setup slack, placed | no worse than -47 ps | +39.7 ps | `runs/bank-05-outline.rst` |
 | top setup slack, placed | no worse than -47 ps | +6.5 ps placed, -43.4 ps on global-route wires after repair | `runs/top-be-12-rebuild.rst` |
 | top global-route overflow | none | 25 after placement, 50 congested cells after repair at global route (miss); 81 router markers after detailed route, none after the ECO stage's second repair round | `runs/top-be-12-rebuild.rst`, `runs/top-be-14-second-round.rst` |
-| bank routed slack, extracted | setup and hold met at SS and FF | setup +18.7 ps (SS), hold +6.1 ps | `runs/bank-08-power-vias.rst`, `signoff run` (SIGNOFF PASS) |
+| bank routed slack, extracted | setup and hold met at SS and FF | setup +37.8 ps (SS), output setup +17.7 ps, hold +7.9 ps | `runs/bank-10-port-buffers.rst`, `signoff run` (SIGNOFF PASS) |
 | bank internal insertion | within the clock budget of the specification | 170.3 to 222.8 ps at SS from the bank's pin (52.5 ps), its SS view | `runs/bank-07-pin-margin.rst` |
 | declared bank latency, matched within 25 ps | 320 ps SS, 245 ps FF | 312.6 to 319.5 ps SS, 229.7 to 234.8 ps FF, extracted | `make clock_table_SS clock_table_FF` on top-be-13-repair-round |
 | insertion delay, every flop and SRAM pin | at most 595 ps | 669.1 ps at SS (miss), 455.5 ps at FF; skew 255.6 ps SS, 204.0 ps FF (miss) | `make clock_table_SS clock_table_FF` on top-be-13-repair-round |
-| hold buffers | under 10% of cell area | bank 5.72%, top 7.02% | `make clock_table_SS` on top-be-13-repair-round |
-| bank IR drop | at most 1% (bank share) | 0.41% VDD, 0.40% VSS (estimate) | `runs/bank-08-power-vias.rst` (`signoff run`) |
-| bank power | SRAMs 20 mW assumed | 43.8 mW (estimate, workload activity) | `runs/bank-08-power-vias.rst` (`signoff run`) |
+| hold buffers | under 10% of cell area | bank 7.31% (cells named `hold*` in its final database, a short script, not the clock table), top 7.02% | `runs/bank-10-port-buffers.rst`; `make clock_table_SS` on top-be-13-repair-round |
+| bank IR drop | at most 1% (bank share) | 0.44% VDD, 0.42% VSS (estimate) | `runs/bank-10-port-buffers.rst` (`signoff run`) |
+| bank power | SRAMs 20 mW assumed | 43.7 mW (estimate, workload activity) | `runs/bank-10-port-buffers.rst` (`signoff run`) |
 | track use over the banks | under 75% | 59.4% over `u_bank1`, 52.3% over `u_bank2`, routed | `make crossing_tracks` on top-be-13-repair-round |
 | flat utilization | reported | 55.4% of the core | `make flat_utilization` on top-be-13-repair-round |
 | top routed slack, extracted | setup and hold met at SS and FF | setup -132.8 ps at SS on 6 endpoints (+60.9 ps TT, +162.1 ps FF), hold +4.8 ps (miss), on the bank views | `runs/top-be-14-second-round.rst` (`signoff run`) |
@@ -120,15 +117,15 @@ bank's timing views as well.
 
 ## Known gaps of the testbench
 
-The bank's figures are from `signoff run signoff/icache_bank.toml --only
-bench,mutants` at commit cee8408 (mutants 29 of 30, control 17 of 20), the
+The bank's figures are from the whole sign-off run of bank-10-port-buffers
+on the RTL of commit 7829793 (mutants 29 of 30, control 17 of 20), the
 top's from `signoff run signoff/icache.toml --only bench,mutants` at the same
 commit, with the twelve runs of `designs/icache.json` (mutants 30 of 30,
 control 19 of 20). The sign-off command's draw starts the bank from reset
 with no contract on its ports, so these survivors stay in its count, each
 settled otherwise:
 
-* Bank mutant 9 and controls 101 and 107 (the tag walk's pseudo-LRU clear)
+* Bank mutant 9 and controls 101 and 108 (the tag walk's pseudo-LRU clear)
   change only tree bits that no victim choice reads before a touch writes
   them. Control 101 moves the clear of set 18 to cycles in which the walk
   is idle with its set counter at 18, which never occur. `make proofs`
@@ -145,14 +142,15 @@ settled otherwise:
 * Top control 102 is proved equivalent (`make proofs`, task `write_step`):
   the write step is zero whenever no sequence runs.
 
-Bank mutant 1 and control 106 set the tag-written flag of tracker entries 2
-and 3 early, so the entry retires once its valid tag write is granted
-instead of after that write has passed E4. A lookup that reads the new tag
+Bank mutant 1 sets the tag-written flag of tracker entries 2 and 3 early,
+so the entry retires once its valid tag write is granted instead of after
+that write has passed E4, and bank control 107 writes 1 where the flag is
+cleared. A lookup that reads the new tag
 and finds the injected data error then allocates a second entry, and the
 line is fetched twice. The parity sweeps with the line in entry 0 never use
 those entries. The sweeps of `+test=parity +seed=4` with the line in entries
-2 and 3 catch both, because none of their fetches then joins the entry after
-its tag write. Bank mutant 14 compares the answer at E3 with entry 0 instead
+2 and 3 catch mutant 1, because none of their fetches then joins the entry
+after its tag write; the sign-off draw names the same run for control 107. Bank mutant 14 compares the answer at E3 with entry 0 instead
 of entry 1 in the retire rule, so entry 1 retires while its last answer is
 at E3. The entry 1 sweep of the same run puts a second lookup of the bad
 half in the slot right after that answer, four issue slots after the first
