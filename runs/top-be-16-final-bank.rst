@@ -45,20 +45,20 @@ than on top-be-15-miss-turns (518.6 ps, set by the spine tap).
 Global-route stage
 ------------------
 
-======================================  ======================  ======================
-figure                                  top-be-15-miss-turns    this run
-======================================  ======================  ======================
-congested cells, first global route     40                      35
-bank pins at SS, first global route     324.2 to 364.2 ps       316.9 to 328.9 ps
-setup, first global route               -107.7 ps               -127.6 ps (TNS -13.6 ns)
-setup after sizing, global route        \-                      +10.2 ps
-hold buffers of the last repair         \-                      1,639
-congested cells, last route             37                      48
-setup at the end of the stage           -63.7 ps (TNS -0.52 ns) -23.9 ps (TNS -0.19 ns)
-hold at the end of the stage            -4.9 ps                 -42.0 ps (TNS -0.39 ns)
-bank pins at SS, end of the stage       317.4 to 368.0 ps       318.4 to 325.9 ps
-flops and memories at SS, same          \-                      512.3 to 651.6 ps
-======================================  ======================  ======================
+======================================  ==========================  ==========================
+figure                                  top-be-15-miss-turns        this run
+======================================  ==========================  ==========================
+congested cells, first global route     40                          35
+bank pins at SS, first global route     324.2 to 364.2 ps           316.9 to 328.9 ps
+setup, first global route               -107.7 ps                   -127.6 ps (TNS -13.6 ns)
+setup after sizing, global route        \-                          +10.2 ps
+hold buffers of the last repair         \-                          1,639
+congested cells, last route             37                          48
+setup at the end of the stage           -63.7 ps (TNS -0.52 ns)     -23.9 ps (TNS -0.19 ns)
+hold at the end of the stage            -4.9 ps                     -42.0 ps (TNS -0.39 ns)
+bank pins at SS, end of the stage       317.4 to 368.0 ps           318.4 to 325.9 ps
+flops and memories at SS, same          \-                          512.3 to 651.6 ps
+======================================  ==========================  ==========================
 
 On top-be-15-miss-turns the two west bank pins read about 47 ps late at this
 point. The guides of that run's database show why: the net from
@@ -81,3 +81,66 @@ misses are scan inputs of ``bank_init_done[0]_reg`` and
 endpoints under the margin on the routed layers, with capture clock pins
 up to 69.0 ps later than the placement's estimate. The stage routed on past
 the overflow of 48 (``ALLOW_OVERFLOW=1``).
+
+Detailed route
+--------------
+
+``make build/icache/5_route.odb`` at 14 threads, alone on the machine:
+sixteen iterations (``ROUTE_ITERATIONS`` 15) took 4 h 24 min, peak 33.3 GB
+(top-be-12-rebuild: 2 h 15 min from 25 placement overflows). A first start
+of the same route in an earlier session was ended by the session's end at
+its 13th iteration, with the same marker counts up to there::
+
+    iteration  0       1       2       3      4      5      6      7      8      9      10   11   12   13   14   15
+    markers    47,462  20,639  19,825  5,319  3,045  2,027  1,717  1,527  1,230  1,063  804  505  455  380  325  308
+    top-be-12  45,134  19,475  19,053  4,818  2,656  1,604  1,269  1,034  865    725    423  296  219  114  87   81
+
+The route stops with 308 markers (``5_route.drc.rpt``): 142 end-of-line
+keep-outs, 71 shorts and 3 cut shorts, 39 metal spacings, 32 end-of-line
+spacings and 21 cut spacings; 6 on M1, 108 on M2, 76 on M3, 74 on M4, 13 on
+M5, 7 on M6 and 24 on the cut layers. 268 lie in the spine at x 287.3 to 348.9 um, y 44.3 to 100.5 um,
+261 of them in x 275 to 300 um, y 75 to 100 um among the classify and patch
+registers, where top-be-12-rebuild left 79 of its 81. The other 40 lie at
+x 591.1 to 599.8 um, y 94.5 to 101.8 um, between the north-east corner of
+``u_bank3`` and the die's east edge, on the east tap's register clock, a
+fill-clock leaf, ``fill_data[157]`` and repair buffers' nets (top-be-12:
+one marker there). No antenna violation. The markers follow the
+global-route stage's 48 congested cells, against 37 on top-be-15 and the
+25 after placement on top-be-12; the stage's last hold repair added 1,639
+buffers to a spine that the placement left at 68%.
+
+Threshold round on the routed strip
+-----------------------------------
+
+``make build/icache/5_vt.odb`` (``eco_vt.tcl`` on the route stage's
+database and its own extraction, ten threads, 22 minutes)::
+
+    5_route: setup -116.2 ps in functional mode, hold -45.8 ps with the scan controls free
+    pass 1: 292 endpoints under 25 ps, 1247 cells to SLVT, setup now -46.5 ps
+    pass 2: 54 endpoints under 25 ps, 45 cells to SLVT, setup now -31.8 ps
+    pass 3: 35 endpoints under 25 ps, 28 cells to SLVT, setup now -28.2 ps
+    ...
+    pass 10: 21 endpoints under 25 ps, 4 cells to SLVT, setup now -28.2 ps
+    hold pass 1: 255 endpoints under 2 ps, 23 cells back, hold now -45.8 ps
+    ...
+    hold pass 4: 242 endpoints under 2 ps, 0 cells back, hold now -45.8 ps
+    5_vt: 1346 cells to SLVT; setup -42.1 ps in functional mode, hold -45.8 ps with the scan controls free
+
+The worst setup path runs from ``g_client[3].u_classify.classify_valid_reg``
+into ``u_bank0`` (-42.1 ps; top-be-12-rebuild's threshold round: -29.3 ps).
+The round's report lists 749 pins over the 320 ps slew limit at SS, worst
+the scan-enable pins of the return crossbar's cloned egress clock gates
+(525.1 ps at ``u_return_xbar.g_egress[3].u_egress_gate.u_icg_inner_east_1/SE``),
+the class that ``icache:electrical`` already lists on top-be-14. The round
+moves no wire, so the 308 router markers stand.
+
+Not done
+--------
+
+The strip of this run is not finished and not signed off. The ECO stage's
+repair rounds (``5_eco`` on ``5_vt``, then ``5_eco2`` and the threshold
+round ``5_eco3``), the finish and the top's sign-off run have not been run;
+on top-be-12-rebuild the first repair round took 81 markers to 1 and the
+second to none. The signed-off top layout, the own checks, the reports and
+the hand-off remain those of the RTL before commit 7829793
+(top-be-13-repair-round, top-be-14-second-round).

@@ -17,8 +17,11 @@ at its outline of 100.872 x 85.860 um: the whole sign-off run of
 `runs/bank-10-port-buffers.rst` reads SIGNOFF PASS (27 checks) and is
 recorded in `runs/signoff.csv` (setup +37.8 ps at SS, output setup
 +17.7 ps, hold +7.9 ps, IR drop 0.44% VDD and 0.42% VSS). The top of this
-RTL, on that bank's views, is laid out in `runs/top-be-16-final-bank.rst`
-and is not signed off. The top's figures below, and the release, are of the
+RTL, on that bank's views, is routed in `runs/top-be-16-final-bank.rst`:
+its detailed route left 308 router markers, and a threshold round on it
+reads setup -42.1 ps and hold -45.8 ps at SS on the flow's extraction. Its
+ECO repair rounds, finish and sign-off have not been run, so it is not
+signed off. The top's figures below, and the release, are of the
 RTL before commit 7829793.
 
 On that earlier RTL the bank's release run passed the release bars
