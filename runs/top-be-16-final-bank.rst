@@ -134,12 +134,33 @@ the scan-enable pins of the return crossbar's cloned egress clock gates
 the class that ``icache:electrical`` already lists on top-be-14. The round
 moves no wire, so the 308 router markers stand.
 
+First repair round, repair only
+-------------------------------
+
+``make build/icache/5_eco.odb`` (ten threads) ran the round's repair
+session (``eco.tcl``, 20 minutes) and wrote ``5_eco.repair.odb``::
+
+    routed: setup -42.1 ps in functional mode, hold -45.8 ps with the scan controls free
+    4 clock nets with pins over 60 ps at SS, 4 buffers to strengthen
+    5_vt: 308 router markers on 197 nets
+    [INFO RSZ-0038] Inserted 58 buffers in 74 nets.
+    [INFO RSZ-0094] Found 16 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 518 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 560 hold buffers.
+    1413 nets to route again for 629 new, moved or resized cells and the route stage's markers, and 1474 nets that cross those cells
+
+The round's route (``eco_detail.tcl``) was started and ended after five
+minutes by the session's end, so ``5_eco.odb`` does not exist. The route
+can be run from the repair database alone, as on top-be-12-rebuild
+(``ECO_TARGET=5_eco`` with ``eco_detail.tcl``).
+
 Not done
 --------
 
-The strip of this run is not finished and not signed off. The ECO stage's
-repair rounds (``5_eco`` on ``5_vt``, then ``5_eco2`` and the threshold
-round ``5_eco3``), the finish and the top's sign-off run have not been run;
+The strip of this run is not finished and not signed off. The first
+repair round's route, the second round ``5_eco2``, the threshold round
+``5_eco3``, the finish and the top's sign-off run have not been run;
 on top-be-12-rebuild the first repair round took 81 markers to 1 and the
 second to none. The signed-off top layout, the own checks, the reports and
 the hand-off remain those of the RTL before commit 7829793
