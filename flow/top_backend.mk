@@ -23,7 +23,8 @@ $(eval $(call flow_stage,icache,5_route,route.tcl,$(TOP_DIR)/5_groute.odb,))
 # nets and its route stopped three times on pins without access. Each repair round then repairs on the extracted
 # wires of the database before it and routes again, its repair and its route in sessions of their own (see
 # eco_detail.tcl). The first repairs timing and design rules; the second also sizes up flops of slow output. The
-# last only swaps threshold flavours on the second's routed database and routes nothing.
+# last only swaps threshold flavours on the second's routed database and routes nothing. A route that stops on
+# pins without access lists them (see route_eco), and a new session routes the repair database again, six at most.
 ECO_SCRIPTS := $(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco.tcl flow/icache/eco_detail.tcl flow/icache/eco_route.tcl \
   flow/icache/eco_extract.tcl constraints/icache.func.sdc
 # usage: $(call eco_round,TARGET,SOURCE,ROUND)
@@ -31,7 +32,12 @@ define eco_round
 $(TOP_DIR)/$(1).sha: FORCE ; $$(call content_hash,$(ECO_SCRIPTS))
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha $(TOP_DIR)/$(2).odb
 	ECO_SOURCE=$(2) ECO_TARGET=$(1) ECO_ROUND=$(3) $$(FLOW_RUN) -log $(TOP_DIR)/$(1).log flow/icache/eco.tcl
-	ECO_TARGET=$(1) $$(FLOW_RUN) -log $(TOP_DIR)/$(1)_route.log flow/icache/eco_detail.tcl
+	rm -f $(TOP_DIR)/$(1).noaccess.txt
+	for session in 1 2 3 4 5 6; do \
+	  if ECO_TARGET=$(1) $$(FLOW_RUN) -log $(TOP_DIR)/$(1)_route.log flow/icache/eco_detail.tcl; then exit 0; fi; \
+	  cp $(TOP_DIR)/$(1)_route.log $(TOP_DIR)/$(1)_route.stop$$$$session.log; \
+	  grep -q 'stopped on pins without access' $(TOP_DIR)/$(1)_route.log || exit 1; \
+	done; echo "eco route: six sessions stopped on pins without access"; exit 1
 endef
 VT_SCRIPTS := $(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco_vt.tcl flow/icache/eco_route.tcl flow/icache/eco_extract.tcl \
   constraints/icache.func.sdc

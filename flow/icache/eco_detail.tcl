@@ -8,7 +8,10 @@ read_db $build_dir/$target.repair.odb
 
 # the route keeps the other nets' wires and repairs its markers around the new ones. On top-be-06-wide-spine,
 # holding the other nets as special wires instead took 41 GB and left 49,469 markers in the first iteration.
-route_eco $build_dir/$target.drc.rpt [env_or ECO_ROUTE_ITERATIONS 20]
+# pins on which an earlier session's route stopped (route_eco) lose their cells' wires first
+set pin_list $build_dir/$target.noaccess.txt
+clear_listed_pins $pin_list
+route_eco $build_dir/$target.drc.rpt [env_or ECO_ROUTE_ITERATIONS 20] $pin_list
 write_db $build_dir/$target.odb
 
 # slack on the extracted wires

@@ -120,35 +120,61 @@ proc clear_over_cells {insts} {
   return $cleared
 }
 
+# the nets of the cells whose pins a stopped route listed lose their wires, so that the route reaches those pins
+# afresh; returns the number of nets
+proc clear_listed_pins {pin_list} {
+  if {![file exists $pin_list]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set list [open $pin_list]
+  set pins [lsort -unique [split [string trim [read $list]] \n]]
+  close $list
+  set cleared 0
+  foreach pin $pins {
+    # the router's message escapes the brackets of a cell name, as the database may or may not
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco route: listed pin $pin is on no cell of the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco route: [llength $pins] listed pins, wires taken off $cleared nets"
+  return $cleared
+}
+
 # detailed route of the database as it stands: the nets without wires are routed along their guides, and the
 # router repairs its markers around them, ripping up held wires where it must. A pin with a single access point
-# stops the router (DRT-1231) when a worker's box takes in the pin but not that point; the nets of that cell then
-# lose their wires and the route runs again, eight times at most: the first round of top-be-11-grid-and-gap stopped
-# three times on different scan flops' pins.
-proc route_eco {drc_file iterations} {
+# stops the router (DRT-1231) when a worker's box takes in the pin but not that point. The route is then not run
+# again in the same session: on top-be-11-grid-and-gap and top-be-16-final-bank a second detailed_route in the
+# session that had stopped began with 46,246 and 51,680 markers, against 20,024 for a first start on
+# top-be-13-repair-round, and on top-be-16 it stalled above 18,500 from its fifth iteration. The stopped pins are
+# added to the list file instead and the session fails; the next session reads the repair database again and
+# takes the wires off those cells' nets before it routes (clear_listed_pins, eco_detail.tcl).
+proc route_eco {drc_file iterations pin_list} {
   set block [ord::get_db_block]
-  set stops 0
   set start [clock seconds]
-  while {[catch {tee -variable route_log [list detailed_route -output_drc $drc_file \
+  if {[catch {tee -variable route_log [list detailed_route -output_drc $drc_file \
     -droute_end_iter $iterations -verbose 1]} message]} {
     set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]]
-    incr stops
-    if {$stops > 8 || [llength $pins] == 0} {
+    if {[llength $pins] == 0} {
       error "eco route: detailed route stopped ($message)"
     }
-    puts "eco route: detailed route stopped on pins without access: $pins"
+    set list [open $pin_list a]
     foreach pin $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
+      puts $list $pin
     }
+    close $list
+    error "eco route: detailed route stopped on pins without access: $pins; they are added to $pin_list for the next session"
   }
   set status [open /proc/self/status]
   regexp {VmHWM:\s+(\d+)} [read $status] -> peak
@@ -160,8 +186,8 @@ proc route_eco {drc_file iterations} {
     }
   }
   lassign [read_markers $drc_file] nets boxes
-  puts [format "eco route: %d s, %d stops, session peak %.1f GB, %d router markers on %d nets" \
-    [expr {[clock seconds] - $start}] $stops [expr {$peak / 1048576.0}] [llength $boxes] [llength $nets]]
+  puts [format "eco route: %d s, session peak %.1f GB, %d router markers on %d nets" \
+    [expr {[clock seconds] - $start}] [expr {$peak / 1048576.0}] [llength $boxes] [llength $nets]]
   if {[llength $unrouted] > 0} {
     error "eco route: [llength $unrouted] nets left without wires: [lrange $unrouted 0 19]"
   }
