@@ -150,18 +150,97 @@ session (``eco.tcl``, 20 minutes) and wrote ``5_eco.repair.odb``::
     [INFO RSZ-0032] Inserted 560 hold buffers.
     1413 nets to route again for 629 new, moved or resized cells and the route stage's markers, and 1474 nets that cross those cells
 
-The round's route (``eco_detail.tcl``) was started and ended after five
-minutes by the session's end, so ``5_eco.odb`` does not exist. The route
-can be run from the repair database alone, as on top-be-12-rebuild
-(``ECO_TARGET=5_eco`` with ``eco_detail.tcl``).
+The round's route (``eco_detail.tcl``) was first started in an earlier
+session and ended after five minutes by that session's end.
+
+First repair round's route
+--------------------------
+
+Started again from the repair database (``eco_detail.tcl`` with
+``ECO_TARGET=5_eco``, ten threads, flow of commit b838b32), the route
+stopped 18 minutes in, at 70% of its first iteration, on
+``u_line_server.entry_data[319]_reg/SE`` (DRT-1231, a pin without an access
+point). The flow then took the wires off that cell's nets and called the
+router again in the same session. That second start read::
+
+    iteration  0       1       2       3       4       5       6       7       8       9       10
+    markers    51,680  24,692  22,950  20,297  19,558  19,146  18,925  18,832  18,809  18,663  18,567
+
+against 20,024 after the first iteration of the same round on
+top-be-13-repair-round, whose route did not stop. The markers were
+spread over M2 to M7 (2,454 shorts on M2, 2,026 on M4, 711 on M6 after
+the tenth iteration), not gathered at the stopped cell. The route was
+stopped in its twelfth iteration, since it no longer converged. The
+restarts of top-be-11-grid-and-gap's first round, also in one session,
+had read 46,246 markers after a second start. What in the router's
+state a stopped call leaves to the next one was not read; the flow no
+longer restarts in the session (commit dc706da): a stop lists the pins
+in ``5_eco.noaccess.txt`` and fails the session, and the next session
+reads the repair database again, takes the wires off the listed cells'
+nets (five nets here) and routes. ``make`` runs up to six such sessions.
+
+The route of a fresh session (``eco_detail.tcl`` of commit dc706da, the
+stopped pin listed by hand, since the stopped session predates the list;
+ten threads, its first iteration beside the stopped sign-off run below,
+peak about 31 GB) did not stop on a pin and converged::
+
+    iteration  0       1      2      3      4      5      6    7    8    9    10   11   12   13
+    markers    33,571  6,565  4,771  2,151  1,569  1,180  907  778  697  619  408  321  229  189
+
+Its iterations from the eighth on took about ten minutes each, against
+three to five on top-be-13-repair-round, whose route began from 81
+markers and had 151 at its ninth iteration. The route was still in its
+fifteenth iteration (of 20) when this session's work had to land, and
+ending the session ended it, so ``5_eco.odb`` still does not exist. The
+repair database and the pin list (``5_eco.noaccess.txt``) stay in the
+build folder; the route is started again from them with
+``ECO_TARGET=5_eco`` and ``eco_detail.tcl`` (about three hours at ten
+threads at this pace).
+
+The change of dc706da touches only the route procedures, which the
+threshold round (``eco_vt.tcl``) and the repair session (``eco.tcl``) do
+not call, so the content stamps of ``5_vt`` and ``5_eco`` in the build
+folder were written again for the new scripts and ``5_vt.odb`` dated after
+them, so that ``make`` does not run those two sessions again.
+
+Sign-off of the threshold round's layout, stopped
+-------------------------------------------------
+
+While that route ran, the threshold round's layout was streamed
+(``finish.tcl`` with ``FINISH_SOURCE=5_vt``, five minutes) and given to
+``signoff run signoff/icache.toml -j 5``, its out-of-memory score raised so
+that the route would survive. The kernel ended the run's main process
+35 minutes in (7.7 GB, with the route at 31 GB), during the DRC and routing
+checks, so the run gave no verdict and no report; mutants, DRC, routing,
+clocks, IR drop, goals and the rest did not report. What it printed before::
+
+    PASS  size, structure, design, crossings, equiv, placement, grid, macros, power, parasitics, corners
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  lvs          shorts: 55 shorts (at the route stage's markers)
+    OPEN  electrical   slew over 320 ps on 715 pins at SS, 478 at TT, 536 at FF, worst
+                       u_return_xbar.g_egress[3].u_egress_gate.u_icg_inner_east_1/SE 0.525 ns
+    FAIL  slack        setup/func/SS -42.1 ps, g_client[3].u_classify.classify_valid_reg to
+                         u_bank0/req_wave[9], 10 of 18,672 endpoints
+                       hold/func/SS -17.9 ps (21 endpoints), TT -25.9 ps, FF -45.8 ps (160 endpoints),
+                         worst u_regs.tag_count[15]_reg to bank_init_done[0]_reg/SI
+                       removal/shift/FF -16.6 ps, rst_n to u_reset.bank_stage4[0]_reg/RESETN, 2 endpoints
+
+The bench, coverage and equivalence items are the first sign-off results
+of the top's present RTL; the layout items are those of a strip that
+has not had its repair rounds, which exist to mend its hold misses,
+markers and slew.
 
 Not done
 --------
 
 The strip of this run is not finished and not signed off. The first
-repair round's route, the second round ``5_eco2``, the threshold round
-``5_eco3``, the finish and the top's sign-off run have not been run;
-on top-be-12-rebuild the first repair round took 81 markers to 1 and the
-second to none. The signed-off top layout, the own checks, the reports and
-the hand-off remain those of the RTL before commit 7829793
-(top-be-13-repair-round, top-be-14-second-round).
+repair round's route was stopped at its fifteenth iteration (189 markers
+after the fourteenth) when the session landed. The second repair round ``5_eco2``, the threshold round ``5_eco3``, the
+finish of the repaired strip and a whole sign-off run of it have not been
+run; on top-be-12-rebuild the first repair round took 81 markers to 1 and
+the second to none. The own checks, the reports and the hand-off remain
+those of the RTL before commit 7829793 (top-be-13-repair-round,
+top-be-14-second-round), as do the reasons in ``signoff/pending``. The
+cause of the global-route stage's 48 congested cells and of the 40 markers
+at ``u_bank3``'s north-east corner was not read.

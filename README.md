@@ -19,10 +19,20 @@ recorded in `runs/signoff.csv` (setup +37.8 ps at SS, output setup
 +17.7 ps, hold +7.9 ps, IR drop 0.44% VDD and 0.42% VSS). The top of this
 RTL, on that bank's views, is routed in `runs/top-be-16-final-bank.rst`:
 its detailed route left 308 router markers, and a threshold round on it
-reads setup -42.1 ps and hold -45.8 ps at SS on the flow's extraction. Its
-ECO repair rounds, finish and sign-off have not been run, so it is not
-signed off. The top's figures below, and the release, are of the
-RTL before commit 7829793.
+reads setup -42.1 ps at SS and hold -45.8 ps on the flow's extraction. A
+sign-off run of that threshold round's layout was stopped by the kernel
+before its verdict, for memory; the checks that reported pass bench,
+coverage and equivalence on the present RTL and fail LVS (55 shorts at the
+router markers), setup (-42.1 ps at SS), hold (-45.8 ps at FF) and slew
+(715 pins at SS). The first ECO repair round's route, in a fresh
+session after a restart inside a stopped session had stalled above 18,500
+markers, took the markers from 33,571 after its first iteration to 189
+after its fourteenth, and was ended with the session before it wrote
+its database. A whole route of that round, the later ECO rounds, finish
+and a whole sign-off run of the repaired strip have not been run, so the top of the
+present RTL is not signed off. The top's figures below, and the release,
+are of the RTL before commit 7829793, and so are the reasons in
+`signoff/pending`.
 
 On that earlier RTL the bank's release run passed the release bars
 (`runs/bank-08-power-vias.rst`, `runs/release-1.0.rst`: setup +18.7 ps,
