@@ -346,7 +346,7 @@ the figure.
      - 8,661 (IR 0.44%)
    * - ``top-be-16-final-bank``
      - top
-     - rebuilt from placement on the RTL of 7829793 and bank-10-port-buffers' views; detailed route (16 iterations, 4 h 24 min), a threshold round, a sign-off run of its layout stopped for memory before its verdict (LVS, setup, hold and slew failing), and the first ECO round; its route stalled above 18,500 markers after a restart in a stopped session, and in a fresh session reached 189 markers after 14 of 20 iterations before the session ended it; the later rounds, finish and a whole sign-off run not run
+     - rebuilt from placement on the RTL of 7829793 and bank-10-port-buffers' views; detailed route (16 iterations, 4 h 24 min), a threshold round, a sign-off run of its layout stopped for memory before its verdict (LVS, setup, hold and slew failing), and the first ECO round; its route stalled above 18,500 markers after a restart in a stopped session, and in a fresh session reached 189 markers after 14 of 20 iterations, where it was stopped so that the work could land; the later rounds, finish and a whole sign-off run not run
      - +7.6 placed, -23.9 at the end of the global-route stage, -116.2 extracted after detailed route, -42.1 after the threshold round
      - -0.19 (end of the global-route stage)
      - -45.8 (threshold round, scan controls free)

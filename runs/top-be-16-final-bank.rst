@@ -191,7 +191,7 @@ Its iterations from the eighth on took about ten minutes each, against
 three to five on top-be-13-repair-round, whose route began from 81
 markers and had 151 at its ninth iteration. The route was still in its
 fifteenth iteration (of 20) when this session's work had to land, and
-ending the session ended it, so ``5_eco.odb`` still does not exist. The
+was stopped there, so ``5_eco.odb`` still does not exist. The
 repair database and the pin list (``5_eco.noaccess.txt``) stay in the
 build folder; the route is started again from them with
 ``ECO_TARGET=5_eco`` and ``eco_detail.tcl`` (about three hours at ten
@@ -236,7 +236,7 @@ Not done
 
 The strip of this run is not finished and not signed off. The first
 repair round's route was stopped at its fifteenth iteration (189 markers
-after the fourteenth) when the session landed. The second repair round ``5_eco2``, the threshold round ``5_eco3``, the
+after the fourteenth) so that the session's work could land. The second repair round ``5_eco2``, the threshold round ``5_eco3``, the
 finish of the repaired strip and a whole sign-off run of it have not been
 run; on top-be-12-rebuild the first repair round took 81 markers to 1 and
 the second to none. The own checks, the reports and the hand-off remain

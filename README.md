@@ -27,8 +27,8 @@ router markers), setup (-42.1 ps at SS), hold (-45.8 ps at FF) and slew
 (715 pins at SS). The first ECO repair round's route, in a fresh
 session after a restart inside a stopped session had stalled above 18,500
 markers, took the markers from 33,571 after its first iteration to 189
-after its fourteenth, and was ended with the session before it wrote
-its database. A whole route of that round, the later ECO rounds, finish
+after its fourteenth, and was stopped there, before it wrote its
+database, so that the work could land. A whole route of that round, the later ECO rounds, finish
 and a whole sign-off run of the repaired strip have not been run, so the top of the
 present RTL is not signed off. The top's figures below, and the release,
 are of the RTL before commit 7829793, and so are the reasons in
