@@ -25,6 +25,8 @@ $(eval $(call flow_stage,icache,5_route,route.tcl,$(TOP_DIR)/5_groute.odb,))
 # eco_detail.tcl). The first repairs timing and design rules; the second also sizes up flops of slow output. The
 # last only swaps threshold flavours on the second's routed database and routes nothing. A route that stops on
 # pins without access lists them (see route_eco), and a new session routes the repair database again, six at most.
+# The stop is read from the router's DRT-1231 message in the session's log: the session's closing error goes to
+# its standard error only, not to the log.
 ECO_SCRIPTS := $(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco.tcl flow/icache/eco_detail.tcl flow/icache/eco_route.tcl \
   flow/icache/eco_extract.tcl constraints/icache.func.sdc
 # usage: $(call eco_round,TARGET,SOURCE,ROUND)
@@ -36,7 +38,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha $(TOP_DIR)/$(2).odb
 	for session in 1 2 3 4 5 6; do \
 	  if ECO_TARGET=$(1) $$(FLOW_RUN) -log $(TOP_DIR)/$(1)_route.log flow/icache/eco_detail.tcl; then exit 0; fi; \
 	  cp $(TOP_DIR)/$(1)_route.log $(TOP_DIR)/$(1)_route.stop$$$$session.log; \
-	  grep -q 'stopped on pins without access' $(TOP_DIR)/$(1)_route.log || exit 1; \
+	  grep -q 'DRT-1231' $(TOP_DIR)/$(1)_route.log || exit 1; \
 	done; echo "eco route: six sessions stopped on pins without access"; exit 1
 endef
 VT_SCRIPTS := $(FLOW_LIB) flow/icache/setup.tcl flow/icache/eco_vt.tcl flow/icache/eco_route.tcl flow/icache/eco_extract.tcl \

@@ -130,3 +130,53 @@ layers. All 134 lie in the spine, 97 of them in x 275 to 300 um, y 75 to
 308). None lies at ``u_bank3``'s north-east corner, where top-be-16's route
 left 40 and this run's global route had 5 congested cells. No antenna
 violation.
+
+Threshold round on the routed strip
+-----------------------------------
+
+``make build/icache/6_final.gds`` ran on from the route: first
+``5_vt.odb`` (``eco_vt.tcl`` on the route stage's database and its own
+extraction, ten threads, 19 minutes)::
+
+    5_route: setup -135.9 ps in functional mode, hold -29.9 ps with the scan controls free
+    pass 1: 239 endpoints under 25 ps, 918 cells to SLVT, setup now -60.2 ps
+    pass 2: 61 endpoints under 25 ps, 65 cells to SLVT, setup now -26.3 ps
+    ...
+    pass 8: 16 endpoints under 25 ps, 0 cells to SLVT, setup now -22.1 ps
+    hold pass 2: 83 endpoints under 2 ps, 0 cells back, hold now -29.9 ps
+    5_vt: 1044 cells to SLVT; setup -22.1 ps in functional mode, hold -29.9 ps with the scan controls free
+
+The worst setup path runs from ``g_client[3].u_classify.classify_valid_reg``
+into ``u_bank0`` (-22.1 ps, TNS -0.07 ns; top-be-16-final-bank's round:
+-42.1 ps). The round's report lists 579 pins over the 320 ps slew limit at
+SS (top-be-16: 749), worst the scan-enable pins of the return crossbar's
+cloned egress clock gates (525.7 ps at
+``u_return_xbar.g_egress[1].u_egress_gate.u_icg_inner_east_1/SE``). The
+round moves no wire, so the 134 router markers stand.
+
+First repair round
+------------------
+
+The round's repair session (``eco.tcl``, ten threads, 11 minutes)::
+
+    routed: setup -22.1 ps in functional mode, hold -29.9 ps with the scan controls free
+    1 clock nets with pins over 60 ps at SS, 1 buffers to strengthen
+    5_vt: 134 router markers on 99 nets
+    [INFO RSZ-0038] Inserted 57 buffers in 78 nets.
+    [INFO RSZ-0094] Found 11 endpoints with setup violations.
+    [INFO RSZ-0046] Found 294 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 320 hold buffers.
+    873 nets to route again for 390 new, moved or resized cells and the route stage's markers, and 1031 nets that cross those cells
+
+Its first route session (``eco_detail.tcl``) stopped 9 minutes in, at 40%
+of its first iteration (6,407 markers so far), on
+``cl2_ret_data[158]_reg/SE`` (DRT-1231, a pin without an access point), and
+listed the pin in ``5_eco.noaccess.txt`` as it should. ``make`` then did
+not start the next session: the recipe looked for the session's closing
+error in the session's log, and that error goes to the session's standard
+error only. This was the first time the loop met a stop. The recipe now
+looks for the router's DRT-1231 message in the log, which is there
+(``flow/top_backend.mk``). The second session was started by hand with the
+recipe's own command (``ECO_TARGET=5_eco``, ``CORNERS="SS FF"``, ten
+threads) so that the repair session need not run again; it took the
+wires off the listed cell's five nets and routed.
