@@ -362,3 +362,12 @@ the figure.
      - 11 after placement, 35 at the end of the global-route stage (straight trunks)
      - not seen
      - 46,832 of cells
+   * - ``top-be-18-rebuild-route``
+     - top
+     - both levels rebuilt from synthesis in an empty build folder on the RTL of 7829793 with the flow of 74a0ee1; the bank's whole sign-off run passed again with bank-10-port-buffers' figures; the top's detailed route ended (16 iterations, 2 h 8 min at 14 threads) and the threshold round ran; the first repair round's route stopped on pins without access and was routed again in later sessions
+     - +22.6 placed; -50.6 at the end of the global-route stage; -135.9 routed and extracted, -22.1 after the threshold round
+     - -0.47 (end of the global-route stage); -0.07 (threshold round)
+     - -5.1 (end of the global-route stage); -29.9 (threshold round, scan controls free)
+     - 25 after placement, 32 at the end of the global-route stage
+     - 134 router markers after the detailed route, all in the spine
+     - 46,862 of cells

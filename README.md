@@ -19,19 +19,18 @@ register block's error bit has no reset.
   PASS (27 checks) and is recorded in `runs/signoff.csv` (setup +37.8 ps at
   SS, output setup +17.7 ps, hold +7.9 ps, IR drop 0.44% VDD and 0.42%
   VSS). Rebuilt from synthesis in an empty build folder, it gave the same
-  figures and SIGNOFF PASS again (`runs/top-be-17-rebuild.rst`).
+  figures and SIGNOFF PASS again, twice (`runs/top-be-17-rebuild.rst`,
+  `runs/top-be-18-rebuild-route.rst`).
 * The top of this RTL is not laid out to the end and is not signed off.
-  Its layout stands at the global-route stage of
-  `runs/top-be-17-rebuild.rst`, rebuilt from synthesis in an empty build
-  folder, with the clock trunks' global routes now held straight (bank pins
-  304.8 to 309.0 ps at SS; setup -99.3 ps on the requests into `u_bank0`
-  and hold -4.8 ps at the stage's end; 35 congested cells, all in the north
-  band), and a detailed route started that did not end in that session.
-  The furthest a top of this RTL has gone is
-  `runs/top-be-16-final-bank.rst`: its detailed route left 308 router
-  markers, a sign-off run of its threshold round's layout failed LVS,
-  setup, hold and slew before it was stopped for memory, and its first ECO
-  round's route was stopped at 189 markers; that build folder was lost.
+  Its furthest layout is that of `runs/top-be-18-rebuild-route.rst`,
+  rebuilt from synthesis in an empty build folder: its detailed route
+  ended with 134 router markers, all in the spine, its threshold round
+  reads setup -22.1 ps and hold -29.9 ps on the extracted wires with 579
+  pins over the slew limit, and the first ECO repair round's route had
+  stopped twice on pins without access and was routing in a third
+  session when this status was written. The second repair round, the last
+  threshold round, finish, a whole sign-off run of the top, the own checks,
+  reports and hand-off of that layout have not been run.
 * The last finished top layout is that of
   `runs/top-be-14-second-round.rst`, of the RTL of commit 4c76c8f and the
   flow of commit cee8408. It still has the two faults that 7829793 mends: a
