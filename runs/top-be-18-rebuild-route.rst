@@ -180,3 +180,46 @@ looks for the router's DRT-1231 message in the log, which is there
 recipe's own command (``ECO_TARGET=5_eco``, ``CORNERS="SS FF"``, ten
 threads) so that the repair session need not run again; it took the
 wires off the listed cell's five nets and routed.
+
+That second session stopped in the same way 9 minutes in, at 70% of its
+first iteration, on ``u_regs.stage_word[15]_reg/SE``, which it added to
+the list. A third session, started by hand in the same way (wires taken
+off the two listed cells' nets), passed its first iteration and was
+converging when this record was written (20 iterations at most,
+``ECO_ROUTE_ITERATIONS``)::
+
+    iteration  0       1      2      3      4    5    6    7    8    9    10   11
+    markers    19,610  3,367  2,366  1,127  705  545  472  418  399  295  214  176
+    top-be-16  33,571  6,565  4,771  2,151  1,569  1,180  907  778  697  619  408  321
+
+(top-be-16-final-bank's round, from 308 route markers, in a fresh session
+after one stop.) Its iterations from the ninth on take four to five
+minutes each. When the route ends, ``make build/icache/6_final.gds`` goes on
+to the second repair round, the last threshold round and finish.
+
+Not done
+--------
+
+The top of the present RTL is not laid out to the end and not signed off.
+When this record was written the first repair round's route was still
+going. The second repair round, the last threshold round, finish and GDS,
+a whole sign-off run of the top, the own checks, the reports and the
+hand-off views of this strip had not been run.
+
+Not read or not tried (carried from top-be-17-rebuild):
+
+* why the global router takes the west trunk round ``u_bank1`` where the
+  rows it leaves are not full (the trunk is straightened after each global
+  route, so the detour no longer reaches the layout);
+* whether the clock stage's offset between its bank-pin estimate and the
+  routed wires (23 ps, read on top-be-10-eco-rounds) should be read again
+  on straight trunks, where it is 9 to 13 ps at global route;
+* the fill ports beside ``u_bank3``: this route left no marker at its
+  north-east corner, though its global route had 5 congested cells there;
+* why the repair rounds' routes stop on scan-enable pins without an access
+  point: the three stops whose pins were read (``cl2_ret_data[158]_reg/SE``
+  and ``u_regs.stage_word[15]_reg/SE`` here,
+  ``u_line_server.entry_data[319]_reg/SE`` on top-be-16-final-bank) are all
+  on scan-enable pins of scan flops, and each
+  costs a session's pin access and most of a first iteration (about
+  10 minutes here).
